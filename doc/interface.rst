@@ -163,7 +163,8 @@ Both directions follow AXI4-Stream: a beat moves on a rising edge of ``clk``
 at which ``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high it
 stays high, with the beat unchanged, until the beat moves. ``ethL_tvalid``
 never waits for ``ethL_tready``. While ``ethL_tvalid`` is low, ``ethL_tdata``,
-``ethL_tkeep``, ``ethL_tuser`` and ``ethL_tlast`` are 0.
+``ethL_tkeep``, ``ethL_tuser`` and ``ethL_tlast`` are 0, except in the first
+cycle of a ``clk`` reset, when they may still hold the last beat.
 
 Frames are packed. ``tkeep`` is all ones on every beat but the last, and on
 the last beat its ones are contiguous from bit 0. The input may break this
@@ -392,9 +393,12 @@ byte S. Let V and IHL be the high and low nibble of byte S.
   0, starting from 0. It is given when V = 4, IHL >= 5 and
   S + 4 x IHL <= N, whatever the header checksum, and is 0 otherwise.
 
-The sum is what an offload engine hands to the host for L4 checksum
-completion, as described in "TCP/IP offload architecture", the section on
-checksum offload; the pseudo-header is left to the host.
+The sum is formed as the checksum module of J. C. Hamerski's TCP/IP offload
+architecture forms it ("Desenvolvimento de uma Arquitetura Parametrizável
+para Processamento da Pilha TCP/IP em Hardware", section 5.2.2.2): adjacent
+octets paired into 16-bit words and added in ones' complement. The engine
+stops short of the complement and the pseudo-header, which the host adds for
+L4 checksum completion.
 
 Counters
 ~~~~~~~~

@@ -1,0 +1,39 @@
+include = "signoff/hte.limits.toml"
+design = "design.json"
+name = "hte_b0"
+patience = 4
+
+[files]
+synth = "build/hte_b0/1_synth.v"
+odb = "build/hte_b0/6_final.odb"
+gds = "build/hte_b0/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "hte_lane"
+lef = "build/hte_lane/abstract/hte_lane.lef"
+gds = "build/hte_lane/6_final.gds"
+lib = { slow = "build/hte_lane/abstract/hte_lane_SS.lib", fast = "build/hte_lane/abstract/hte_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters through its domain's reset synchroniser"
