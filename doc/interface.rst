@@ -163,8 +163,7 @@ Both directions follow AXI4-Stream: a beat moves on a rising edge of ``clk``
 at which ``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high it
 stays high, with the beat unchanged, until the beat moves. ``ethL_tvalid``
 never waits for ``ethL_tready``. While ``ethL_tvalid`` is low, ``ethL_tdata``,
-``ethL_tkeep``, ``ethL_tuser`` and ``ethL_tlast`` are 0, except in the first
-cycle of a ``clk`` reset, when they may still hold the last beat.
+``ethL_tkeep``, ``ethL_tuser`` and ``ethL_tlast`` are 0.
 
 Frames are packed. ``tkeep`` is all ones on every beat but the last, and on
 the last beat its ones are contiguous from bit 0. The input may break this
