@@ -442,7 +442,8 @@ of one port and one station leave in order. Frames from several ports to one
 lane are ordered by that lane's round-robin allocator; that order is free.
 
 A frame's lane is that of its station in the station-to-lane table as it
-stands when the frame's first beat reaches the head of its port's queue. A
+stands when the frame's first beat enters its port's queue, one cycle after
+it is accepted. A
 frame whose first beat is accepted after a table write is acknowledged uses
 the new entry; for a frame accepted before, the order is free.
 
@@ -475,21 +476,23 @@ Address map
    * - ``csr_addr``
      - Register
      - Access
-   * - 1_0000_SSSS_SSSS
+   * - 0x2000 + S
      - station-to-lane entry of station S, bits 2:0
      - read, write
-   * - 1_0001_0000_0000
+   * - 0x2100
      - identity: bits 3:0 ``LANES``, bits 63:32 0x48544530
      - read
-   * - 1_0001_0000_0001
+   * - 0x2101
      - status: bit 0 ready (reset and SRAM clear done)
      - read
-   * - 0_LLL_0_SSSS_SSSS_W
+   * - 1024 L + 2 S + W
      - word W of station S's context in lane L
      - read, write
-   * - 0_LLL_1_SSSS_SSSS_W
+   * - 1024 L + 512 + 2 S + W
      - word W of station S's counters in lane L (W = 0 frames, 1 bytes)
      - read, write
+
+L is 0 to 7, S is 0 to 255 and W is 0 or 1.
 
 Any other address is refused, as are a write to the identity or status word,
 a write of a lane number of ``LANES`` or more to the table, and any access to
@@ -569,8 +572,12 @@ returns to station modulo ``LANES``. After the reset ends every lane clears
 its contexts and counters to 0, which takes 256 cycles; ``wlanP_tready``
 rises when every lane has finished, at most 260 cycles after the reset ends.
 During the reset and the clear, register accesses complete with ``csr_err``
-set and change nothing; an access in progress when the reset starts completes
-the same way. Frames are not affected by ``reg_rst_n``.
+set and change nothing. An access in progress when the reset starts completes
+the same way, unless the ``clk`` side had already answered it. That answer
+then stands, and the reset may undo a write that was acknowledged without
+error. The status word reads 1 whenever it can be read, so software polls it
+until an access completes without ``csr_err``. Frames are not affected by
+``reg_rst_n``.
 
 After a ``clk`` reset, each input port discards beats until it sees one with
 ``sof`` set, and takes that beat as the first beat of a frame. A frame that
