@@ -1,0 +1,55 @@
+# times in ps, loads in fF
+
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift is off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the srams have a typical view only, so they take a wider derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# frames in, from the top's transit registers
+set frame_inputs [get_ports {in_valid in_data[*] in_keep[*] in_user[*] in_last}]
+set_input_delay {*}$outside -max 250 $frame_inputs
+set_input_delay {*}$outside -min 0 $frame_inputs
+
+# credits and readiness, to the top's return registers
+set_output_delay {*}$outside -max 250 [get_ports {credit ready}]
+set_output_delay {*}$outside -min 0 [get_ports {credit ready}]
+
+# register slave, from the bridge's registers and back to the top's return registers
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 250 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set_output_delay {*}$outside -max 250 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# frames out: 420 ps outside the block and the top's port buffers
+set_output_delay {*}$outside -max 480 [get_ports {eth_tdata[*] eth_tkeep[*] eth_tuser[*] eth_tlast eth_tvalid}]
+set_output_delay {*}$outside -min 0 [get_ports {eth_tdata[*] eth_tkeep[*] eth_tuser[*] eth_tlast eth_tvalid}]
+set_input_delay {*}$outside -max 480 [get_ports eth_tready]
+set_input_delay {*}$outside -min 0 [get_ports eth_tready]
+
+# rst_n is asynchronous and enters through the lane's reset synchroniser,
+# so it is bounded to one period and has no hold check
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The chains carry nothing while scan_en is held at 0, so their pins get no
+# outside delay here. Shift mode times them against the tester's budget.
+set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,152 @@
+LANE_DIR ?= build/hte_lane
+LANE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_GPL_ODB := $(LANE_DIR)/4_1_gpl.odb
+LANE_SDC := constraints/hte_lane_func.sdc
+LANE_SHIFT_SDC := constraints/hte_lane_shift.sdc
+
+LANE_LIBS_SS := $(call asap7_libs,SS) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+LANE_LIBS_FF := $(call asap7_libs,FF) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+LANE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# synthesis
+LANE_PERIOD_PS := 833
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+LANE_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+LANE_SLVT_MAX := 0.32
+
+# floorplan
+LANE_UTIL := 0.46
+LANE_HEIGHT := 138.24
+LANE_WIDTH ?=
+LANE_MACRO_HALO_X := 2.16
+LANE_MACRO_HALO_Y := 1.08
+LANE_COUNTER_SRAMS := *count*
+
+# power grid
+LANE_STRAP_PITCH := 4.32
+LANE_STRAP_OFFSET := 2.16
+
+# placement
+LANE_DENSITY := 0.60
+LANE_CHAINS := 4
+LANE_SETUP_MARGIN_PS := 0
+
+LANE_ENV = LANE_DIR=$(LANE_DIR) LANE_TOP=hte_lane \
+  LANE_LIBS_SS='$(LANE_LIBS_SS)' LANE_LEFS='$(LANE_LEFS)' LANE_SDC=$(LANE_SDC) \
+  LANE_PERIOD_PS=$(LANE_PERIOD_PS) SLVT_MAX=$(LANE_SLVT_MAX) PYTHON_ODB='$(PYTHON_ODB)' \
+  LANE_MACRO_HALO_X=$(LANE_MACRO_HALO_X) LANE_MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) LANE_DONT_USE='$(LANE_DONT_USE)'
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-clean
+lane-synth: $(LANE_DIR)/1_synth.v
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-pdn: $(LANE_DIR)/3_pdn.odb
+lane-gpl: $(LANE_GPL_ODB)
+lane-place: $(LANE_DIR)/4_place.odb
+lane-abstract: $(LANE_DIR)/abstract/hte_lane.lef $(LANE_DIR)/abstract/hte_lane_ss.lib $(LANE_DIR)/abstract/hte_lane_ff.lib
+
+$(LANE_DIR)/stamps/synth: FORCE $(LANE_RTL) flow/lane/synth.tcl $(LANE_ABC_SCRIPT)
+	$(call stamp,$(LANE_PERIOD_PS) $(LANE_DONT_USE))
+
+$(LANE_DIR)/1_synth.v: $(LANE_DIR)/stamps/synth flow/scripts/vt_count.py
+	@mkdir -p $(LANE_DIR)/reports $(LANE_DIR)/logs
+	@$(LANE_ENV) LANE_RTL='$(LANE_RTL)' LIBS_SS='$(LANE_LIBS_SS)' \
+	  LIBS_ABC='$(call asap7_logic_libs,SS)' \
+	  LANE_DFF_LIB=$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  DONT_USE='$(LANE_DONT_USE)' ABC_SCRIPT=$(LANE_ABC_SCRIPT) ABC_PERIOD_PS=$(LANE_PERIOD_PS) \
+	  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 \
+	  TIEHI='TIEHIx1_ASAP7_75t_L H' TIELO='TIELOx1_ASAP7_75t_L L' MIN_BUF='BUFx2_ASAP7_75t_L A Y' \
+	  $(YOSYS) -c flow/lane/synth.tcl > $(LANE_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/1_synth.log; exit 1; }
+	@python3 flow/scripts/vt_count.py $@ --max-slvt $(LANE_SLVT_MAX) | tee $(LANE_DIR)/reports/1_synth.txt
+
+$(LANE_DIR)/1_synth.scopes $(LANE_DIR)/1_synth.synchronisers: $(LANE_DIR)/1_synth.v ;
+
+$(LANE_DIR)/stamps/floorplan: FORCE $(LANE_DIR)/1_synth.v $(LANE_DIR)/1_synth.scopes $(LANE_DIR)/1_synth.synchronisers \
+    flow/lane/floorplan.tcl flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/scan_swap.py \
+    flow/scripts/vt_count.py $(LANE_SDC)
+	$(call stamp,$(LANE_UTIL) $(LANE_HEIGHT) $(LANE_WIDTH) $(LANE_MACRO_HALO_X) $(LANE_MACRO_HALO_Y) $(LANE_COUNTER_SRAMS))
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/stamps/floorplan
+	@$(LANE_ENV) LANE_UTIL=$(LANE_UTIL) LANE_HEIGHT=$(LANE_HEIGHT) LANE_WIDTH=$(LANE_WIDTH) \
+	  LANE_COUNTER_SRAMS='$(LANE_COUNTER_SRAMS)' \
+	  $(OPENROAD_RUN) flow/lane/floorplan.tcl > $(LANE_DIR)/logs/2_1_floorplan.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/2_1_floorplan.log; exit 1; }
+	@$(PYTHON_ODB) flow/scripts/scan_swap.py $(LANE_DIR)/2_1_floorplan.odb $@ \
+	  --keep $(LANE_DIR)/1_synth.synchronisers --enable scan_en > $(LANE_DIR)/logs/2_2_scan_swap.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/2_2_scan_swap.log; exit 1; }
+	@tail -3 $(LANE_DIR)/logs/2_2_scan_swap.log
+	@$(LANE_ENV) STAGE=2_floorplan STAGE_DB=$@ STAGE_CHECKS= $(OPENROAD_RUN) flow/lane/report.tcl > $(LANE_DIR)/logs/2_3_report.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/2_3_report.log; exit 1; }
+
+$(LANE_DIR)/stamps/pdn: FORCE $(LANE_DIR)/2_floorplan.odb flow/lane/pdn.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+	$(call stamp,$(LANE_STRAP_PITCH) $(LANE_STRAP_OFFSET) $(LANE_MACRO_HALO_X) $(LANE_MACRO_HALO_Y))
+
+$(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/stamps/pdn
+	@$(LANE_ENV) LANE_STRAP_PITCH=$(LANE_STRAP_PITCH) LANE_STRAP_OFFSET=$(LANE_STRAP_OFFSET) $(OPENROAD_RUN) flow/lane/pdn.tcl > $(LANE_DIR)/logs/3_pdn.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/3_pdn.log; exit 1; }
+
+$(LANE_DIR)/stamps/gpl: FORCE $(LANE_DIR)/3_pdn.odb flow/lane/gpl_skip_io.tcl flow/lane/pins.py flow/lane/gpl.tcl \
+    flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/scan_stitch.py $(LANE_SHIFT_SDC)
+	$(call stamp,$(LANE_DENSITY) $(LANE_MACRO_HALO_X) $(LANE_CHAINS))
+
+$(LANE_GPL_ODB): $(LANE_DIR)/stamps/gpl
+	@$(LANE_ENV) LANE_DENSITY=$(LANE_DENSITY) $(OPENROAD_RUN) flow/lane/gpl_skip_io.tcl \
+	  > $(LANE_DIR)/logs/4_0_skip_io.log 2>&1 || { tail -20 $(LANE_DIR)/logs/4_0_skip_io.log; exit 1; }
+	@$(PYTHON_ODB) flow/lane/pins.py $(LANE_DIR)/4_0_skip_io.odb $(LANE_DIR)/4_0_pins.odb \
+	  --halo $(LANE_MACRO_HALO_X) \
+	  > $(LANE_DIR)/logs/4_0_pins.log 2>&1 || { tail -20 $(LANE_DIR)/logs/4_0_pins.log; exit 1; }
+	@$(LANE_ENV) LANE_DENSITY=$(LANE_DENSITY) $(OPENROAD_RUN) flow/lane/gpl.tcl \
+	  > $(LANE_DIR)/logs/4_0_gpl.log 2>&1 || { tail -20 $(LANE_DIR)/logs/4_0_gpl.log; exit 1; }
+	@$(PYTHON_ODB) flow/scripts/scan_stitch.py $(LANE_DIR)/4_0_gpl.odb $@ --chains $(LANE_CHAINS) \
+	  --report $(LANE_DIR)/reports/scan_chains.txt --order $(LANE_DIR)/4_1_gpl.chains \
+	  > $(LANE_DIR)/logs/4_1_scan_stitch.log 2>&1 || { tail -20 $(LANE_DIR)/logs/4_1_scan_stitch.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/4_1_scan_stitch.log
+	@$(LANE_ENV) STAGE=4_1_gpl STAGE_DB=$@ STAGE_CHECKS='placed supplies' $(OPENROAD_RUN) flow/lane/report.tcl \
+	  > $(LANE_DIR)/logs/4_1_report.log 2>&1 || { tail -20 $(LANE_DIR)/logs/4_1_report.log; exit 1; }
+	@$(LANE_ENV) LANE_SDC=$(LANE_SHIFT_SDC) STAGE=4_1_gpl_shift STAGE_DB=$@ STAGE_CHECKS=placed \
+	  $(OPENROAD_RUN) flow/lane/report.tcl > $(LANE_DIR)/logs/4_1_report_shift.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/4_1_report_shift.log; exit 1; }
+
+$(LANE_DIR)/stamps/place: FORCE $(LANE_GPL_ODB) flow/lane/place.tcl flow/lane/image.tcl flow/lane/report.tcl \
+    flow/lane/setup.tcl flow/scripts/stage.tcl $(LANE_SHIFT_SDC)
+	$(call stamp,$(LANE_SETUP_MARGIN_PS))
+
+$(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place
+	@$(LANE_ENV) LANE_SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
+	  $(OPENROAD_RUN) flow/lane/place.tcl > $(LANE_DIR)/logs/4_place.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/4_place.log; exit 1; }
+	@$(LANE_ENV) LANE_SDC=$(LANE_SHIFT_SDC) STAGE=4_place_shift STAGE_DB=$@ STAGE_CHECKS='placed supplies' \
+	  $(OPENROAD_RUN) flow/lane/report.tcl > $(LANE_DIR)/logs/4_place_shift.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/4_place_shift.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=$(LANE_DIR)/reports/4_place.png \
+	  $(OPENROAD) -no_init -no_splash -gui flow/lane/image.tcl > $(LANE_DIR)/logs/4_place_image.log 2>&1
+	@test -s $(LANE_DIR)/reports/4_place.png
+
+# Views for the top, from the newest lane database, with an SDC that has no
+# driving cell because write_timing_model would count it into every arc.
+LANE_ABSTRACT_DB ?= $(or $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/4_place.odb)
+
+$(LANE_DIR)/abstract/views.sdc: $(LANE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_DIR)/stamps/abstract: FORCE $(LANE_ABSTRACT_DB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl \
+    flow/scripts/stage.tcl
+	$(call stamp,$(LANE_ABSTRACT_DB))
+
+$(LANE_DIR)/abstract/hte_lane_ss.lib: $(LANE_DIR)/stamps/abstract
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=ss ABSTRACT_LIBS='$(LANE_LIBS_SS)' ABSTRACT_DB=$(LANE_ABSTRACT_DB) \
+	  ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
+	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_ss.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/abstract_ss.log; exit 1; }
+
+$(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_ss.lib ;
+
+$(LANE_DIR)/abstract/hte_lane_ff.lib: $(LANE_DIR)/stamps/abstract
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=ff ABSTRACT_LIBS='$(LANE_LIBS_FF)' ABSTRACT_DB=$(LANE_ABSTRACT_DB) \
+	  ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
+	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_ff.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/abstract_ff.log; exit 1; }
+
+lane-clean:
+	rm -rf $(LANE_DIR)
