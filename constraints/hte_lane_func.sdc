@@ -49,7 +49,9 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The chains carry nothing while scan_en is held at 0, so their pins get no
-# outside delay here. Shift mode times them against the tester's budget.
-set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+# scan pins carry nothing while scan_en is held at 0; they keep a budget so
+# that the chain ends are timed in this mode too
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

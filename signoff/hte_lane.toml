@@ -70,6 +70,15 @@ output_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# scan pins in functional operation, timed like the frame ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
