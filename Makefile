@@ -3,6 +3,8 @@
 include flow/common.mk
 include flow/lane.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/ci.mk
 
 .PHONY: help
 help:

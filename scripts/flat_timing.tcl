@@ -1,0 +1,33 @@
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+read_sdc $::env(FLAT_SDC)
+
+# each lane copy takes the lane's own parasitics under its instance path
+set extracted {}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  lappend extracted top
+}
+if {$::env(FLAT_LANE_SPEF) ne ""} {
+  foreach lane $::env(FLAT_LANES) {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+  lappend extracted lanes
+}
+if {[llength $extracted]} {
+  set_propagated_clock [all_clocks]
+}
+
+puts "worst setup paths"
+report_checks -path_delay max -format end -group_path_count 5
+puts "worst hold paths"
+report_checks -path_delay min -format end -group_path_count 5
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+puts "FLAT spef [expr {[llength $extracted] ? [join $extracted +] : "none"}]"
