@@ -169,6 +169,7 @@ Frames are packed. ``tkeep`` is all ones on every beat but the last, and on
 the last beat its ones are contiguous from bit 0. The input may break this
 rule (see `Bad input`_); the output never does, except for the zero-length
 frame described there.
+Bytes of an output beat beyond its ``tkeep`` are 0.
 
 Input sideband
 ~~~~~~~~~~~~~~
@@ -370,7 +371,9 @@ The output length is M = 14 + 4 x tagged + N - S.
 A frame is a runt when N is less than the length of some field that its own
 earlier fields call for (frame control, duration, the three addresses and
 sequence control make 24 bytes, then each optional field in turn, up to and
-including the LLC/SNAP header). A frame that is a runt, or is not translated
+including the LLC/SNAP header). The rule applies to every frame, whatever its type, with the fields as the
+table above gives them, and a mesh control with AE = 11 counts as 6 bytes.
+A frame that is a runt, or is not translated
 for any other reason, passes unchanged: the output carries the same N bytes.
 Its status has ``translated`` = 0, ``tagged`` = ``ipv4`` = ``ta_mismatch`` =
 0 and ``l4_sum`` = 0.
@@ -538,7 +541,8 @@ Registers against frames
 A write to context word 0 is held in the lane and does not change what frames
 or reads see. A later write to word 1 of the same station writes both words
 at once. A write to word 1 of another station writes that word alone and
-keeps the held word 0; a second write to word 0 replaces it. A read returns
+keeps the held word 0; a second write to word 0 replaces it. A ``clk``
+reset discards the held word. A read returns
 the words that frames use. Each frame uses a whole context: the one before
 the word-1 write or the one after it. A frame whose first beat is accepted
 after the word-1 write is acknowledged uses the new context.

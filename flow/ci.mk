@@ -20,7 +20,7 @@ ci:
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-model:
-	python3 -m unittest discover -s tests -p 'test_*.py' -v
+	python3 -m model.selftest -v
 
 ci-lock:
 	signoff lock
