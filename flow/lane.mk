@@ -31,18 +31,34 @@ LANE_DENSITY := 0.60
 LANE_CHAINS := 4
 LANE_SETUP_MARGIN_PS := 0
 
+# clock tree
+LANE_CTS_BUFFER := BUFx12_ASAP7_75t_L
+LANE_CTS_CLUSTER_SIZE := 20
+LANE_CTS_CLUSTER_DIAMETER := 40
+LANE_HOLD_MARGIN_PS := 10
+LANE_SRAM_CLOCK_LEAD_PS := 30 80
+
+# routing
+LANE_ROUTE_LAYERS := M2-M5
+LANE_CLOCK_LAYERS := M4-M5
+LANE_ROUTE_ADJUSTMENT := 0.25
+LANE_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 LANE_ENV = LANE_DIR=$(LANE_DIR) LANE_TOP=hte_lane \
   LANE_LIBS_SS='$(LANE_LIBS_SS)' LANE_LEFS='$(LANE_LEFS)' LANE_SDC=$(LANE_SDC) \
   LANE_PERIOD_PS=$(LANE_PERIOD_PS) SLVT_MAX=$(LANE_SLVT_MAX) PYTHON_ODB='$(PYTHON_ODB)' \
   LANE_MACRO_HALO_X=$(LANE_MACRO_HALO_X) LANE_MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) LANE_DONT_USE='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-clean
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-final lane-abstract lane-clean
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-pdn: $(LANE_DIR)/3_pdn.odb
 lane-gpl: $(LANE_GPL_ODB)
 lane-place: $(LANE_DIR)/4_place.odb
-lane-abstract: $(LANE_DIR)/abstract/hte_lane.lef $(LANE_DIR)/abstract/hte_lane_ss.lib $(LANE_DIR)/abstract/hte_lane_ff.lib
+lane-cts: $(LANE_DIR)/5_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.gds
+lane-abstract: $(LANE_DIR)/abstract/hte_lane.lef $(LANE_DIR)/abstract/hte_lane_SS.lib $(LANE_DIR)/abstract/hte_lane_FF.lib
 
 $(LANE_DIR)/stamps/synth: FORCE $(LANE_RTL) flow/lane/synth.tcl $(LANE_ABC_SCRIPT)
 	$(call stamp,$(LANE_PERIOD_PS) $(LANE_DONT_USE))
@@ -122,31 +138,76 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place
 	  $(OPENROAD) -no_init -no_splash -gui flow/lane/image.tcl > $(LANE_DIR)/logs/4_place_image.log 2>&1
 	@test -s $(LANE_DIR)/reports/4_place.png
 
-# Views for the top, from the newest lane database, with an SDC that has no
-# driving cell because write_timing_model would count it into every arc.
-LANE_ABSTRACT_DB ?= $(or $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/4_place.odb)
+# The tree and later stages repair and report both corners.
+LANE_BACK_ENV = $(LANE_ENV) LANE_LIBS_FF='$(LANE_LIBS_FF)' LANE_SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
+  LANE_HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS)
+
+$(LANE_DIR)/stamps/cts: FORCE $(LANE_DIR)/4_place.odb flow/lane/cts.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+	$(call stamp,$(LANE_CTS_BUFFER) $(LANE_CTS_CLUSTER_SIZE) $(LANE_CTS_CLUSTER_DIAMETER) $(LANE_SETUP_MARGIN_PS) \
+	  $(LANE_HOLD_MARGIN_PS) $(LANE_SRAM_CLOCK_LEAD_PS))
+
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/stamps/cts
+	@$(LANE_BACK_ENV) LANE_CTS_BUFFER=$(LANE_CTS_BUFFER) LANE_CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER_SIZE) \
+	  LANE_CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER) LANE_SRAM_CLOCK_LEAD_PS='$(LANE_SRAM_CLOCK_LEAD_PS)' \
+	  $(OPENROAD_RUN) flow/lane/cts.tcl > $(LANE_DIR)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/5_cts.log; exit 1; }
+
+$(LANE_DIR)/stamps/route: FORCE $(LANE_DIR)/5_cts.odb flow/lane/route.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+	$(call stamp,$(LANE_ROUTE_LAYERS) $(LANE_CLOCK_LAYERS) $(LANE_ROUTE_ADJUSTMENT) $(LANE_FILL_CELLS) \
+	  $(LANE_SETUP_MARGIN_PS) $(LANE_HOLD_MARGIN_PS))
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/stamps/route
+	@$(LANE_BACK_ENV) LANE_ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) LANE_CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+	  LANE_ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) LANE_FILL_CELLS='$(LANE_FILL_CELLS)' \
+	  $(OPENROAD_RUN) flow/lane/route.tcl > $(LANE_DIR)/logs/5_route.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/5_route.log; exit 1; }
+
+# final database, DEF and reports, then the GDS streamed by KLayout from the
+# DEF with the platform's layer map and the cells' own layouts
+LANE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LIBS_TT := $(call asap7_libs,TT) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+$(LANE_DIR)/stamps/final: FORCE $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lane/power.tcl flow/lane/image.tcl \
+    flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/stream.py $(LANE_SHIFT_SDC)
+	$(call stamp,$(LANE_GDS_CELLS))
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/stamps/final
+	@$(LANE_BACK_ENV) $(OPENROAD_RUN) flow/lane/final.tcl > $(LANE_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/6_final.log; exit 1; }
+	@$(LANE_ENV) LANE_LIBS_SS='$(LANE_LIBS_TT)' $(OPENROAD_RUN) flow/lane/power.tcl > $(LANE_DIR)/logs/6_power.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/6_power.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen IMAGE_DB=$(LANE_DIR)/6_final.odb IMAGE_PNG=$(LANE_DIR)/reports/6_final.png \
+	  $(OPENROAD) -no_init -no_splash -gui flow/lane/image.tcl > $(LANE_DIR)/logs/6_final_image.log 2>&1
+	@test -s $(LANE_DIR)/reports/6_final.png
+
+$(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb ;
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def
+	@GDS_ALLOW_EMPTY='fakeram_256x64' klayout -b -zz -rd design=hte_lane -rd def=$< -rd out=$@ \
+	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(LANE_LEFS)' -rd cells='$(LANE_GDS_CELLS)' \
+	  -r flow/scripts/stream.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/6_gds.log; exit 1; }
+	@tail -2 $(LANE_DIR)/logs/6_gds.log
+
+# Views for the top, from the final database and its parasitics, one corner
+# a session, with an SDC that has no driving cell because
+# write_timing_model would count it into every arc.
+LANE_ABSTRACT_DB ?= $(LANE_DIR)/6_final.odb
 
 $(LANE_DIR)/abstract/views.sdc: $(LANE_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_DIR)/stamps/abstract: FORCE $(LANE_ABSTRACT_DB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl \
+$(LANE_DIR)/stamps/abstract: FORCE $(LANE_ABSTRACT_DB) $(LANE_DIR)/6_final.spef $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl \
     flow/scripts/stage.tcl
 	$(call stamp,$(LANE_ABSTRACT_DB))
 
-$(LANE_DIR)/abstract/hte_lane_ss.lib: $(LANE_DIR)/stamps/abstract
-	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=ss ABSTRACT_LIBS='$(LANE_LIBS_SS)' ABSTRACT_DB=$(LANE_ABSTRACT_DB) \
-	  ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
-	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_ss.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/abstract_ss.log; exit 1; }
+$(LANE_DIR)/abstract/hte_lane_%.lib: $(LANE_DIR)/stamps/abstract
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=$* ABSTRACT_LIBS='$(LANE_LIBS_$*)' ABSTRACT_DB=$(LANE_ABSTRACT_DB) \
+	  ABSTRACT_SPEF=$(LANE_DIR)/6_final.spef ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
+	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/abstract_$*.log; exit 1; }
 
-$(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_ss.lib ;
-
-$(LANE_DIR)/abstract/hte_lane_ff.lib: $(LANE_DIR)/stamps/abstract
-	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=ff ABSTRACT_LIBS='$(LANE_LIBS_FF)' ABSTRACT_DB=$(LANE_ABSTRACT_DB) \
-	  ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
-	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_ff.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/abstract_ff.log; exit 1; }
+$(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_SS.lib ;
 
 lane-clean:
 	rm -rf $(LANE_DIR)

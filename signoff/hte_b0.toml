@@ -37,3 +37,9 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters through its domain's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pins still enter only through their synchronisers, whose flops stay off the chains"

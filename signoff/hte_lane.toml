@@ -30,6 +30,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and enters through the lane's reset synchroniser"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pin still enters only through the lane's reset synchroniser, whose flops stay off the chains"
+
 # inputs from the top's transit and bridge registers
 [[timing.port]]
 name = "in_*"

@@ -7,25 +7,16 @@ foreach lib $::env(ABSTRACT_LIBS) {
 }
 read_db $::env(ABSTRACT_DB)
 
-# a routed database has its clock tree and its wires
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-set ::clock_tree_built $routed
+# The routed lane has its tree, so the port budgets count from its mean
+# register arrival, as the top's tree will.
+set ::clock_tree_built 1
 read_sdc_strict $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+read_spef $::env(ABSTRACT_SPEF)
 
 set out_dir [file dirname $::env(ABSTRACT_LIB)]
-if {$corner eq "ss"} {
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/hte_lane.lef
 }
 write_timing_model -library_name hte_lane_$corner -cell_name hte_lane $::env(ABSTRACT_LIB)
+puts "clock: [mean_clock_arrival clk] ps mean register arrival at $corner"
