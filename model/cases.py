@@ -44,8 +44,8 @@ NO_TAG = 0xFFFF
 MAX_VARIANTS = 4
 
 # memories of tb/hte_tb.sv
-LIMITS = {"in_beats": 8192, "templates": 2048, "expect_beats": 8192,
-          "expect_frames": 2048, "items": 8192, "script": 1024}
+LIMITS = {"in_beats": 32768, "templates": 8192, "expect_beats": 32768,
+          "expect_frames": 8192, "items": 16384, "script": 1024}
 
 ITEM_END = 0
 ITEM_FRAME = 1
@@ -206,10 +206,11 @@ class Run:
     # registers
 
     def csr(self, write, address, wdata=0, check=None, wait=True, expect=None, alternate=0,
-            after_reset=False):
+            after_reset=False, decoy=None):
         """One register access. The expected response comes from the model
         unless given. A write judged against a reset is refused, so the model
-        does not apply it."""
+        does not apply it. With a decoy address, the bench moves csr_addr
+        there and inverts csr_wdata when reg_rst_n cuts the access off."""
         tag = NO_TAG
         if check == CHECK_RESET:
             err, rdata = False, 0
@@ -233,6 +234,9 @@ class Run:
         if write and not err and address >> 13 and self.active is not None and self.active["released"]:
             raise ValueError("table written under traffic")
         flags = int(write) | (check << 4) | (int(wait) << 8) | (int(err) << 9) | (int(after_reset) << 11)
+        if decoy is not None:
+            flags |= 1 << 12
+            alternate = decoy
         traffic = self.active is not None and self.active["released"]
         if write and (address >> 13) == 0 and (address >> 9) & 1 and traffic:
             self.counters_known = False

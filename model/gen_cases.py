@@ -7,7 +7,7 @@ import os
 import random
 import sys
 
-from .cases import (CHECK_NONE, CHECK_RESET, OP_CHECK_READY, OP_CHECK_VALID,
+from .cases import (CHECK_EITHER, CHECK_NONE, CHECK_RESET, OP_CHECK_READY, OP_CHECK_VALID,
                     OP_LATENCY, OP_MEASURE, OP_STEADY, OP_WAIT_READY,
                     READY_HIGH, READY_LOW, READY_RANDOM, Run, context_address,
                     counter_address, table_address)
@@ -681,6 +681,21 @@ def resets(seed):
         run.reg_reset(cycles=4, offset_ps=300 + 150 * step)
         run.csr(False, table_address(step))
     run.drain()
+
+    # reg_rst_n at every phase of a counter write while lane 6 is busy, with
+    # the words moved to another counter during the reset; the write is
+    # made whole or not at all, and the other counter stays 0
+    traffic(range(8), 20, stations=[6, 14, 22, 30])
+    run.release()
+    for step in range(12):
+        target = counter_address(6, 8 * step + 1, 0)
+        decoy = counter_address(6, 8 * step + 2, 0)
+        run.csr(True, target, 0x5A00 + step, check=CHECK_NONE, wait=False, decoy=decoy)
+        run.wait_ps(300 + 900 * step)
+        run.reg_reset(cycles=4, offset_ps=200 + 250 * step)
+        run.csr(False, decoy)
+        run.csr(False, target, check=CHECK_EITHER, expect=0x5A00 + step, alternate=0)
+    run.drain()
     run.csr(False, context_address(4, 12, 0))
     run.read_all_counters()
     return run
@@ -799,6 +814,52 @@ def errors(seed):
         run.release()
         run.drain()
     run.eth_ready(ALL, READY_HIGH)
+
+    # every length from S - 1 to S + 17 for every S, on every lane
+    for port in range(8):
+        for length, options in sorted(by_length.items()):
+            station = port + 8 * rng.randrange(4)
+            whole = factory.data(station, port, payload=40, **options).payload()
+            for extra in range(-1, 18):
+                run.frame(port, make_frame(rng, whole[:length + extra], station, factory.flags(port)))
+    run.release()
+    run.drain()
+
+    # a clean frame of every header length with a broken first beat right
+    # behind it, so that the bad beat stands in the window and the delay
+    # line while the clean frame's last beat is shifted; then again with
+    # a stalled output
+    for stall in (READY_HIGH, READY_RANDOM):
+        run.eth_ready(ALL, stall, 40)
+        for port in range(8):
+            for length, options in sorted(by_length.items()):
+                for _ in range(2):
+                    station = port + 8 * rng.randrange(4)
+                    run.frame(port, factory.data(station, port, payload=rng.randint(0, 80), **options))
+                    station = port + 8 * rng.randrange(4)
+                    if rng.random() < 0.5:
+                        bad = factory.data(station, port, cut=rng.randint(1, 15), bad_keep="last")
+                    else:
+                        bad = factory.data(station, port, payload=rng.randint(0, 60), bad_keep=("middle", 0),
+                                           **factory.random_valid())
+                    run.frame(port, bad)
+        run.release()
+        run.drain()
+    run.eth_ready(ALL, READY_HIGH)
+
+    # an input gap in the first beats of a frame holds its start in the
+    # lane, and a short frame right behind it must still start 8 cycles
+    # after it
+    for port in range(8):
+        for stall_beat in (1, 2, 3, 4):
+            for _ in range(3):
+                station = port + 8 * rng.randrange(4)
+                run.frame(port, factory.data(station, port, total=rng.randint(40, 130), **factory.random_valid()),
+                          stall_beat=stall_beat, stall_cycles=rng.randint(8, 24))
+                station = port + 8 * rng.randrange(4)
+                run.frame(port, factory.data(station, port, cut=rng.randint(1, 40), **factory.random_valid()))
+    run.release()
+    run.drain()
 
     for port in range(8):
         read_counters(run, port, port)

@@ -9,11 +9,11 @@ module hte_tb;
   localparam int VARIANTS = 4;
   localparam int CANDIDATES = PORTS * VARIANTS;
 
-  localparam int MAX_IN_BEATS = 8192;
-  localparam int MAX_TEMPLATES = 2048;
-  localparam int MAX_EXPECT_BEATS = 8192;
-  localparam int MAX_EXPECT_FRAMES = 2048;
-  localparam int MAX_ITEMS = 8192;
+  localparam int MAX_IN_BEATS = 32768;
+  localparam int MAX_TEMPLATES = 8192;
+  localparam int MAX_EXPECT_BEATS = 32768;
+  localparam int MAX_EXPECT_FRAMES = 8192;
+  localparam int MAX_ITEMS = 16384;
   localparam int MAX_OPS = 1024;
 
   localparam real REG_HALF = 2.0;
@@ -24,6 +24,11 @@ module hte_tb;
   localparam int CLEAR_FIRST = 257;
   localparam int CLEAR_LAST = 261;
   localparam int LATENCY_LIMIT = 18;
+  localparam int START_SPACING = 8;
+  // frames may leave closer than START_SPACING when the output was stalled
+  // while they were in the lane, so the spacing is judged only after
+  // eth_tready has been high for longer than any frame stays in the lane
+  localparam int STEADY_READY = 32;
   localparam real LANE_RATE_GOAL = 149.5;
 
   // response of an access in flight when rst_n starts may still be on its
@@ -288,6 +293,7 @@ module hte_tb;
     bit expect_err;
     bit exact;
     bit after_reset;
+    bit decoy;
     int tag;
   } access_t;
 
@@ -313,6 +319,8 @@ module hte_tb;
   real out_first_time [LANES] = '{default: 0.0};
   longint out_first_cycle [LANES] = '{default: 0};
   bit out_stalled [LANES] = '{default: 1'b0};
+  longint last_start_cycle [LANES] = '{default: -1};
+  longint ready_low_cycle [LANES] = '{default: 0};
   logic [184:0] out_stalled_beat [LANES] = '{default: '0};
 
   // clk domain view of the reset synchroniser
@@ -870,6 +878,12 @@ module hte_tb;
       if (candidate_count[l] == 0) begin
         mismatch(l, 0, data, keep, user, last, reference_port, 0);
       end
+      if (last_start_cycle[l] >= 0 && ready_low_cycle[l] + STEADY_READY < last_start_cycle[l]
+          && cycle - last_start_cycle[l] < START_SPACING) begin
+        fail($sformatf("eth%0d: frames started %0d cycles apart with tready high, less than %0d", l,
+                       cycle - last_start_cycle[l], START_SPACING));
+      end
+      last_start_cycle[l] = cycle;
       out_active[l] = 1'b1;
       out_index[l] = 1;
       out_first_time[l] = $realtime;
@@ -910,6 +924,7 @@ module hte_tb;
       end
       out_active[l] = 1'b0;
       out_stalled[l] = 1'b0;
+      last_start_cycle[l] = -1;
     end
     for (int p = 0; p < PORTS; p++) begin
       port_synced[p] = 1'b0;
@@ -1009,6 +1024,7 @@ module hte_tb;
         output_beat(l);
       end
       out_stalled[l] = checking && eth_tvalid[l] && !eth_tready[l];
+      if (!eth_tready[l]) ready_low_cycle[l] = cycle;
       out_stalled_beat[l] = {eth_tlast[l], eth_tuser[l], eth_tkeep[l], eth_tdata[l]};
     end
 
@@ -1224,6 +1240,13 @@ module hte_tb;
       end
       AGENT_ABORT: begin
         csr_req = 1'b0;
+
+        // words are free while csr_req is low: an access already handed over
+        // must still complete with the words it was taken with
+        if (current.decoy) begin
+          csr_addr = current.alternate[13:0];
+          csr_wdata = ~current.wdata;
+        end
         agent_state = AGENT_IDLE;
       end
       default: begin
@@ -1327,6 +1350,7 @@ module hte_tb;
     access.expect_err = line[249];
     access.exact = line[250];
     access.after_reset = line[251];
+    access.decoy = line[252];
     access.tag = int'(line[223:208]);
     access.address = line[205:192];
     access.wdata = line[191:128];
@@ -1396,7 +1420,7 @@ module hte_tb;
           for (int w = 0; w < 2; w++) begin
             access = '{op: op, write: 1'b0, address: 14'((l << 10) | (1 << 9) | (s << 1) | w), wdata: '0,
                        expected: '0, alternate: '0, check: CHECK_COUNTER, expect_err: 1'b0, exact: 1'b0,
-                       after_reset: 1'b0, tag: NO_TAG};
+                       after_reset: 1'b0, decoy: 1'b0, tag: NO_TAG};
             csr_queue.push_back(access);
           end
         end
