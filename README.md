@@ -1,0 +1,73 @@
+# hte: receive header translation engine
+
+`hte` translates 802.11 data frames from the receive reorder engine into
+Ethernet II frames for the packet fabric. Eight 128-bit AXI4-Stream input
+ports feed an 8x8 steering crossbar with a round-robin allocator per lane,
+and each of eight lanes parses the 802.11 header, reads the station's context
+from SRAM, builds the Ethernet header with an optional 802.1Q tag, realigns
+the payload, checks the IPv4 header, sums the L4 payload and updates the
+station's counters. A register port on its own 250 MHz clock reaches the
+station-to-lane table, the contexts and the counters. The block is built in
+ASAP7 at 1.2 GHz as two levels: the lane partition `hte_lane`, hardened once
+and placed eight times, and the top `hte` on an L-shaped outline.
+
+![the lane, routed](runs/lane_final.png)
+
+The design is **not signed off**. The lane is routed to GDS and its sign-off
+run passes every check but the open items in `signoff/pending`; the top is
+placed, and its clock tree, routing and sign-off run are still to come.
+
+## Targets
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed | hte_lane-1, 5f8ae9f |
+| core clock at SS, top | 0.833 ns | setup WNS +0.7 ps, placed, lanes by their views | top-place, see runs/ |
+| hold at FF, lane | 0 | +5.2 ps | hte_lane-1 |
+| scan shift, lane | 10 ns | setup WNS +5.36 ns | hte_lane-1 |
+| throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 240a5bf |
+| latency, no contention | 18 cycles | 17 cycles | bench run latency, 240a5bf |
+| uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 240a5bf |
+| SLVT share, each level | 32% | lane 8.7% routed, top 4.2% placed | hte_lane-1, make checks |
+| plain channels between lanes | 12 um | 10.8 um | make checks |
+| lane utilisation at placement start | 46% | 45.98% | make checks |
+| static IR drop, lane share | 1.0% | 0.21% | hte_lane-1 |
+| static IR drop, top share | 2.0% | not run | |
+| cells as placed, about 233,000 | information | 206,295 at first placement (8 lanes) | runs/first_synthesis.rst |
+| mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 240a5bf |
+| coverage | 90% lines and branches | 98.6%, 97.5% | bench, 5f8ae9f |
+
+Figures that rest on the SRAM's typical-only timing view are estimates.
+
+## Building and testing
+
+    make ci          # the CI test: bench, coverage, mutants, lane through global placement, early sign-off
+    make lane-final  # the lane to GDS (lane-abstract writes its views)
+    make top-place   # the top through placement (REV=B0 for the B0 outline)
+    make checks      # the project's own checks on what is built
+    make check-faults
+
+The test command is `make ci`, which `.ci/run` calls. `build/` holds every
+result and is rebuilt from the committed files.
+
+Tools the project needs, as installed on the build machine: the `signoff`
+command (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD
+and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
+its Python module, Python 3 with docutils, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
+| `tb/` | the self-checking testbench and the SRAM model |
+| `model/` | the reference model and the case generator |
+| `tests/` | generated cases, scan and four-state benches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing and stream stages |
+| `pins/` | pin order of the input edges, outputs and west edge |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the run table and a record of each run that decided something |
