@@ -1,0 +1,80 @@
+# times in ps, loads in fF
+
+create_clock -name clk -period 833 [get_ports clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# scan shift is off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+
+# clk: frames in, from the reorder engine
+set core [at_mean_arrival clk]
+set frame_inputs [get_ports {wlan*_tdata[*] wlan*_tkeep[*] wlan*_tuser[*] wlan*_tlast wlan*_tvalid}]
+set_input_delay {*}$core -max 300 $frame_inputs
+set_input_delay {*}$core -min 0 $frame_inputs
+set_output_delay {*}$core -max 300 [get_ports wlan*_tready]
+set_output_delay {*}$core -min 0 [get_ports wlan*_tready]
+
+# clk: frames out, to the packet fabric
+set frame_outputs [get_ports {eth*_tdata[*] eth*_tkeep[*] eth*_tuser[*] eth*_tlast eth*_tvalid}]
+set_output_delay {*}$core -max 420 $frame_outputs
+set_output_delay {*}$core -min 0 $frame_outputs
+set_input_delay {*}$core -max 420 [get_ports eth*_tready]
+set_input_delay {*}$core -min 0 [get_ports eth*_tready]
+
+# reg_clk: register port
+set register [at_mean_arrival reg_clk]
+set register_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set register_outputs [get_ports {csr_ack csr_err csr_rdata[*]}]
+set_input_delay {*}$register -max 1800 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 1800 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# crossings between clk and reg_clk
+
+# The request reaches clk through a two-flop synchroniser, and the command
+# words are held from a reg_clk period before it until the access completes.
+# The bound stays below one clk period, so the words settle before the
+# synchronised request is seen.
+set_max_delay 750 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# the clocks have no phase relation, so a hold check means nothing here
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The completion returns through a two-flop synchroniser, and the response
+# words are loaded a clk cycle before it and held until the next access.
+# The same bound keeps them settled before reg_clk sees the completion.
+set_max_delay 750 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# no phase relation in this direction either
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# resets
+
+# rst_n is asynchronous and enters through the reset synchronisers of the
+# top and of every lane, so it is bounded to one clk period
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# its release is synchronised, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n enters through the reg_clk reset synchroniser alone
+set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# synchronised as well, so no hold check
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# scan
+
+# the SoC holds the chain inputs low in functional operation
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# the chain outputs are not read in functional operation; shift mode times them
+set_false_path -to [get_ports {scan_out[*]}]

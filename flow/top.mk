@@ -1,0 +1,131 @@
+REV ?= A0
+ifeq ($(REV),A0)
+TOP_DIR := build/hte
+TOP_STRIP_SHARE := 0
+else ifeq ($(REV),B0)
+TOP_DIR := build/hte_b0
+TOP_STRIP_SHARE := 0.06
+else
+$(error REV is A0 or B0)
+endif
+TOP_A0_DIR := build/hte
+
+# libraries
+TOP_LIBS_SS := $(call asap7_libs,SS)
+TOP_LIBS_ABC := $(call asap7_logic_libs,SS)
+TOP_DFF_LIB := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TOP_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)
+# the lane's RTL, parsed for its ports, names the SRAM
+TOP_SYNTH_LIBS := $(TOP_LIBS_SS) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# no flop without a scan twin, no latch, no asynchronous reset
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+TOP_PERIOD_PS := 833
+TOP_MAX_SLVT := 0.32
+
+# Lane views: the abstract once it exists, else a LEF from the lane's floorplan, else
+# one of the plan's size. They are copied only when their content changes, and the
+# lane's own rules are never run from here.
+TOP_LANE_LEF := $(TOP_A0_DIR)/lane/hte_lane.lef
+TOP_LANE_LIB := $(TOP_A0_DIR)/lane/hte_lane_ss.lib
+
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv))
+TOP_PINS := pins/notch_south_edge.txt pins/notch_west_edge.txt pins/south_edge.txt pins/west_edge.txt
+TOP_SDC := constraints/hte_func.sdc
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-clean
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/check_floorplan.txt $(TOP_DIR)/reports/4_place.png
+
+# synthesis, shared by both revisions
+$(TOP_A0_DIR)/1_synth.stamp: $(TOP_RTL) flow/top/synth.tcl FORCE
+	$(call stamp,$(TOP_DONT_USE) $(TOP_PERIOD_PS))
+
+$(TOP_A0_DIR)/1_synth.v: $(TOP_A0_DIR)/1_synth.stamp
+	@mkdir -p $(TOP_A0_DIR)/reports $(TOP_A0_DIR)/logs
+	TOP_DIR=$(TOP_A0_DIR) TOP_RTL="$(TOP_RTL)" LIBS_SS="$(TOP_SYNTH_LIBS)" LIBS_ABC="$(TOP_LIBS_ABC)" \
+	TOP_DFF_LIB=$(TOP_DFF_LIB) DONT_USE="$(TOP_DONT_USE)" ABC_PERIOD_PS=$(TOP_PERIOD_PS) \
+	ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 MIN_BUF="BUFx2_ASAP7_75t_L A Y" \
+	TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L" \
+	$(YOSYS) -q -l $(TOP_A0_DIR)/logs/1_synth.log -c flow/top/synth.tcl
+	python3 flow/scripts/vt_count.py $@ --max-slvt $(TOP_MAX_SLVT) | tee $(TOP_A0_DIR)/reports/synth_vt.txt
+
+ifneq ($(TOP_DIR),$(TOP_A0_DIR))
+$(TOP_DIR)/1_synth.v: $(TOP_A0_DIR)/1_synth.v
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	cp $< $@
+	cp $(TOP_A0_DIR)/1_synth.scopes $(TOP_DIR)/1_synth.scopes
+endif
+
+$(TOP_LANE_LEF): FORCE
+	@mkdir -p $(dir $@) $(TOP_A0_DIR)/logs
+	@python3 flow/top/lane_view.py --rtl rtl/lane/hte_lane.sv --lane build/hte_lane --out $(dir $@) \
+	  > $(TOP_A0_DIR)/logs/lane_view.log 2>&1 || { tail -20 $(TOP_A0_DIR)/logs/lane_view.log; exit 1; }
+	@tail -1 $(TOP_A0_DIR)/logs/lane_view.log
+
+TOP_DENSITY := 0.60
+TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LEFS='$(TOP_LEFS)' \
+  TOP_SDC=$(TOP_SDC) TOP_DENSITY=$(TOP_DENSITY) TOP_DONT_USE='$(TOP_DONT_USE)'
+# a stage's log is kept, and its tail shown when it fails
+top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
+
+# floorplan: outline, lanes, guides, pins and taps, then the scan flops
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_LANE_LEF) $(wildcard $(TOP_LANE_LIB)) $(TOP_PINS) $(TOP_SDC) \
+    flow/top/floorplan.py flow/top/geometry.py flow/top/scan_swap.py flow/top/load.tcl flow/top/report.tcl \
+    flow/top/floorplan.tcl FORCE
+	$(call stamp,$(REV) $(TOP_STRIP_SHARE))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	@$(call top_run,$(PYTHON_ODB) flow/top/floorplan.py --netlist $(TOP_DIR)/1_synth.v \
+	  --scopes $(TOP_DIR)/1_synth.scopes --lane-lef $(TOP_LANE_LEF) --pins pins --strip-share $(TOP_STRIP_SHARE) \
+	  --out $(TOP_DIR)/2_1_outline.odb --report $(TOP_DIR)/reports/floorplan.txt,2_1_outline)
+	@$(call top_run,$(PYTHON_ODB) flow/top/scan_swap.py $(TOP_DIR)/2_1_outline.odb $(TOP_DIR)/2_2_scan.odb \
+	  --scopes $(TOP_DIR)/1_synth.scopes --enable scan_en,2_2_scan)
+	@tail -1 $(TOP_DIR)/logs/2_2_scan.log
+	@$(call top_run,STAGE=2_floorplan $(OPENROAD_RUN) flow/top/floorplan.tcl,2_3_floorplan)
+
+# power grid
+$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl flow/top/geometry.py flow/top/load.tcl \
+    flow/top/report.tcl FORCE
+	$(call stamp,$(REV))
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
+	@$(call top_run,STAGE=3_pdn $(OPENROAD_RUN) flow/top/pdn.tcl,3_pdn)
+
+# global placement, chains stitched by location, timing repair, then the floorplan check and a picture
+$(TOP_DIR)/4_1_gpl.stamp: $(TOP_DIR)/3_pdn.odb flow/top/place_global.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_DENSITY))
+
+$(TOP_DIR)/4_1_gpl.odb: $(TOP_DIR)/4_1_gpl.stamp
+	@$(call top_run,STAGE=4_1_gpl $(OPENROAD_RUN) flow/top/place_global.tcl,4_1_gpl)
+
+$(TOP_DIR)/4_2_stitch.stamp: $(TOP_DIR)/4_1_gpl.odb flow/top/scan_stitch.py FORCE
+	$(call stamp,$(REV))
+
+$(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_2_stitch.stamp
+	@$(call top_run,$(PYTHON_ODB) flow/top/scan_stitch.py $(TOP_DIR)/4_1_gpl.odb $@ \
+	  --report $(TOP_DIR)/reports/scan_chains.txt,4_2_stitch)
+
+$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/4_2_stitch.odb flow/top/place.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV))
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
+	@$(call top_run,STAGE=4_place $(OPENROAD_RUN) flow/top/place.tcl,4_3_place)
+
+$(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.odb flow/top/image.py
+	@$(call top_run,klayout -b -r flow/top/image.py -rd boxes=$(TOP_DIR)/4_place.boxes -rd png=$@,4_4_image)
+
+$(TOP_DIR)/reports/check_floorplan.txt: $(TOP_DIR)/4_place.odb flow/top/check_floorplan.py flow/top/geometry.py \
+    $(TOP_PINS) $(if $(filter B0,$(REV)),$(TOP_A0_DIR)/4_place.odb)
+	$(PYTHON_ODB) flow/top/check_floorplan.py $< --rev $(REV) \
+	  $(if $(filter B0,$(REV)),--reference $(TOP_A0_DIR)/4_place.odb) > $@ 2>&1 || { cat $@; exit 1; }
+	@cat $@
+
+top-check: $(TOP_DIR)/reports/check_floorplan.txt
+
+top-clean:
+	rm -rf $(TOP_DIR)
