@@ -52,12 +52,14 @@ set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 # crossings between clk and reg_clk
 
 # No chain crosses between the clocks, and the bridge's synchronised
-# request and held command words are bounded as in functional mode.
-set_max_delay 750 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# request and held command words are bounded as in functional mode. The
+# bounds run between registers, because scan_en is timed against both
+# clocks at the tester's 4 ns budget and must not fall under them.
+set_max_delay 750 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 # the tester's clocks have no phase relation that the design relies on
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 
 # the completion and response words, bounded as in functional mode
-set_max_delay 750 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 750 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 # no phase relation in this direction either
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]

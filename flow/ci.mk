@@ -40,6 +40,7 @@ ci-lane-early: ci-lane-gpl
 ci-lane-check: ci-lane-gpl
 	$(PYTHON_ODB) flow/lane/check_floorplan.py $(LANE_GPL_ODB)
 
-ci-top-early:
-	$(MAKE) --no-print-directory top-synth THREADS=$(THREADS)
-	signoff run signoff/hte.toml --early build/hte/1_synth.v -j $(THREADS) --out $(CI_OUT)/hte-early
+ci-top-early: ci-lane-gpl
+	$(MAKE) --no-print-directory top-synth lane-abstract-early THREADS=$(THREADS)
+	signoff run signoff/hte.toml --early build/hte/1_synth.v -D lane_views=build/hte_lane/abstract_early \
+	  -j $(THREADS) --out $(CI_OUT)/hte-early

@@ -209,5 +209,23 @@ $(LANE_DIR)/abstract/hte_lane_%.lib: $(LANE_DIR)/stamps/abstract
 
 $(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_SS.lib ;
 
+# Early views from the globally placed lane, with placement parasitics and
+# ideal clocks, so that CI can time the top's synthesised netlist without
+# routing the lane.
+.PHONY: lane-abstract-early
+lane-abstract-early: $(LANE_DIR)/abstract_early/hte_lane_SS.lib $(LANE_DIR)/abstract_early/hte_lane_FF.lib $(LANE_DIR)/abstract_early/hte_lane.lef
+
+$(LANE_DIR)/stamps/abstract_early: FORCE $(LANE_GPL_ODB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl flow/scripts/stage.tcl
+	$(call stamp,early)
+
+$(LANE_DIR)/abstract_early/hte_lane_%.lib: $(LANE_DIR)/stamps/abstract_early
+	@mkdir -p $(dir $@)
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=$* ABSTRACT_LIBS='$(LANE_LIBS_$*)' ABSTRACT_DB=$(LANE_GPL_ODB) \
+	  ABSTRACT_SPEF= ABSTRACT_SDC=$(LANE_DIR)/abstract/views.sdc ABSTRACT_LIB=$@ \
+	  $(OPENROAD_RUN) flow/lane/abstract.tcl > $(LANE_DIR)/logs/abstract_early_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/abstract_early_$*.log; exit 1; }
+
+$(LANE_DIR)/abstract_early/hte_lane.lef: $(LANE_DIR)/abstract_early/hte_lane_SS.lib ;
+
 lane-clean:
 	rm -rf $(LANE_DIR)

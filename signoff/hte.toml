@@ -2,6 +2,10 @@ include = "signoff/hte.limits.toml"
 design = "design.json"
 patience = 4
 
+# the lane views of the routed lane; CI gives the early ones of the placed lane
+[vars]
+lane_views = "build/hte_lane/abstract"
+
 [files]
 synth = "build/hte/1_synth.v"
 odb = "build/hte/6_final.odb"
@@ -13,9 +17,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "hte_lane"
-lef = "build/hte_lane/abstract/hte_lane.lef"
+lef = "$lane_views/hte_lane.lef"
 gds = "build/hte_lane/6_final.gds"
-lib = { slow = "build/hte_lane/abstract/hte_lane_SS.lib", fast = "build/hte_lane/abstract/hte_lane_FF.lib" }
+lib = { slow = "$lane_views/hte_lane_SS.lib", fast = "$lane_views/hte_lane_FF.lib" }
 
 [[mode]]
 name = "func"

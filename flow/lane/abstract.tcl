@@ -8,11 +8,16 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_DB)
 
 # The routed lane has its tree, so the port budgets count from its mean
-# register arrival, as the top's tree will.
-set ::clock_tree_built 1
+# register arrival, as the top's tree will. Early views have neither.
+set routed [expr {$::env(ABSTRACT_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc_strict $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ABSTRACT_SPEF)
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set out_dir [file dirname $::env(ABSTRACT_LIB)]
 if {$corner eq "SS"} {
