@@ -58,7 +58,7 @@ lane-place: $(LANE_DIR)/4_place.odb
 lane-cts: $(LANE_DIR)/5_cts.odb
 lane-route: $(LANE_DIR)/5_route.odb
 lane-final: $(LANE_DIR)/6_final.gds
-lane-abstract: $(LANE_DIR)/abstract/hte_lane.lef $(LANE_DIR)/abstract/hte_lane_SS.lib $(LANE_DIR)/abstract/hte_lane_FF.lib
+lane-abstract: $(LANE_DIR)/abstract/hte_lane.lef $(LANE_DIR)/abstract/hte_lane_SS.lib $(LANE_DIR)/abstract/hte_lane_TT.lib $(LANE_DIR)/abstract/hte_lane_FF.lib
 
 $(LANE_DIR)/stamps/synth: FORCE $(LANE_RTL) flow/lane/synth.tcl $(LANE_ABC_SCRIPT)
 	$(call stamp,$(LANE_PERIOD_PS) $(LANE_DONT_USE))
@@ -213,7 +213,7 @@ $(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_SS.lib ;
 # ideal clocks, so that CI can time the top's synthesised netlist without
 # routing the lane.
 .PHONY: lane-abstract-early
-lane-abstract-early: $(LANE_DIR)/abstract_early/hte_lane_SS.lib $(LANE_DIR)/abstract_early/hte_lane_FF.lib $(LANE_DIR)/abstract_early/hte_lane.lef
+lane-abstract-early: $(LANE_DIR)/abstract_early/hte_lane_SS.lib $(LANE_DIR)/abstract_early/hte_lane_TT.lib $(LANE_DIR)/abstract_early/hte_lane_FF.lib $(LANE_DIR)/abstract_early/hte_lane.lef
 
 $(LANE_DIR)/stamps/abstract_early: FORCE $(LANE_GPL_ODB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl flow/scripts/stage.tcl
 	$(call stamp,early)

@@ -19,7 +19,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "hte_lane"
 lef = "$lane_views/hte_lane.lef"
 gds = "build/hte_lane/6_final.gds"
-lib = { slow = "$lane_views/hte_lane_SS.lib", fast = "$lane_views/hte_lane_FF.lib" }
+lib = { slow = "$lane_views/hte_lane_SS.lib", typical = "$lane_views/hte_lane_TT.lib", fast = "$lane_views/hte_lane_FF.lib" }
 
 [[mode]]
 name = "func"
