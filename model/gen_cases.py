@@ -184,7 +184,133 @@ def workload(seed):
     run.drain()
     for port in range(8):
         read_counters(run, port, port)
+    lane_checks(run, factory)
     return run
+
+
+def header_lengths(factory):
+    """One translatable header for every header length S."""
+    by_length = {}
+    for options in header_variants():
+        probe = factory.data(0, 0, payload=40, **options)
+        length = parse(probe.payload(), probe.length()).header_length
+        by_length.setdefault(length, options)
+    return by_length
+
+
+def lane_checks(run, factory):
+    """The lane's own sign-off runs the workload alone, so the run goes on
+    past the throughput figure through what a lane does besides translating
+    back to back: frames that pass unchanged, frame starts held in the
+    window, a stalled output, counter accesses between frame updates and a
+    reset with the output stalled. Port p feeds lane p."""
+    rng = factory.rng
+    by_length = header_lengths(factory)
+
+    def station_for(port):
+        return port + 8 * rng.randrange(4)
+
+    # frames that pass unchanged between translated ones: an LLC/SNAP
+    # header that differs from both in its last byte at every S, runts
+    # that end in their first beat, and frames that are not data
+    for port in range(8):
+        frames = []
+        for length, options in sorted(by_length.items()):
+            last = rng.choice([0x01, 0x08, 0x80, 0xF0, 0xF9, 0xFF])
+            llc = bytes([0xAA, 0xAA, 0x03, 0x00, 0x00, last])
+            frames.append(factory.data(station_for(port), port, llc=llc, payload=rng.randint(0, 60), **options))
+        for cut in range(1, 17):
+            frames.append(factory.data(station_for(port), port, cut=cut, **factory.random_valid()))
+        for kind in ("management", "control", "null"):
+            frames.append(factory.other(station_for(port), port, kind, rng.randint(10, 90)))
+        rng.shuffle(frames)
+        for frame in frames:
+            run.frame(port, frame)
+            if rng.random() < 0.5:
+                run.frame(port, minimum_frame(factory, station_for(port), port))
+    run.release()
+    run.drain()
+
+    # a gap in the first beats holds a frame's start at the window exit, so
+    # the next frame waits there for the 8-cycle spacing with its own beats
+    # piling up behind it
+    for port in range(8):
+        for stall_beat in (1, 2, 3, 4):
+            for follower in ("short", "long", "long"):
+                run.frame(port, factory.data(station_for(port), port, total=rng.randint(30, 130),
+                                             **factory.random_valid()),
+                          stall_beat=stall_beat, stall_cycles=rng.randint(8, 20))
+                if follower == "short":
+                    frame = factory.data(station_for(port), port, cut=rng.randint(1, 40), **factory.random_valid())
+                else:
+                    frame = factory.data(station_for(port), port, total=rng.randint(96, 200),
+                                         **factory.random_valid())
+                run.frame(port, frame)
+    run.release()
+    run.drain()
+
+    # an output that stops at random under a mix of lengths
+    run.eth_ready(ALL, READY_RANDOM, 40)
+    for port in range(8):
+        for _ in range(20):
+            if rng.random() < 0.3:
+                frame = factory.data(station_for(port), port, cut=rng.randint(1, 60), **factory.random_valid())
+            else:
+                frame = factory.data(station_for(port), port, total=rng.randint(40, 200),
+                                     **factory.random_valid())
+            run.frame(port, frame)
+    run.release()
+    run.drain()
+    run.eth_ready(ALL, READY_HIGH)
+
+    # frame updates one cycle apart (eight beats, then one) while the
+    # counters of a station with no frames in flight are read at every phase
+    idle = 248
+    for lane in range(8):
+        run.csr(True, counter_address(lane, idle + lane, 0), 0x1000 + lane)
+        run.csr(True, counter_address(lane, idle + lane, 1), 0x20000 + lane)
+    for port in range(8):
+        long_frame = factory.data(port + 8, port, total=128, **factory.random_valid())
+        short_frame = factory.data(port + 16, port, cut=rng.randint(1, 16), **factory.random_valid())
+        for _ in range(150):
+            run.frame(port, long_frame)
+            run.frame(port, short_frame)
+    run.release()
+    run.wait(40)
+    for step in range(40):
+        lane = 0 if step % 2 == 0 else (step // 2) % 8
+        run.csr(False, counter_address(lane, idle + lane, (step // 2) % 2))
+        run.wait_ps(211 * (step % 7))
+    run.drain()
+    for lane in range(8):
+        read_counters(run, lane, idle + lane)
+        read_counters(run, lane, lane + 8)
+        read_counters(run, lane, lane + 16)
+
+    # rst_n while every output is held stalled, then the cleared contexts
+    # and counters, read back and used by frames
+    run.eth_ready(ALL, READY_LOW)
+    for port in range(8):
+        for _ in range(10):
+            run.frame(port, minimum_frame(factory, station_for(port), port))
+    run.release()
+    run.wait(300)
+    run.add(OP_CHECK_VALID, flags=ALL)
+    run.reset(cycles=5, offset_ps=300)
+    run.wait_reset_end()
+    run.eth_ready(ALL, READY_HIGH)
+    run.drain()
+    for lane in range(8):
+        run.csr(False, context_address(lane, lane, 0))
+        run.csr(False, context_address(lane, lane, 1))
+        run.csr(False, context_address(lane, lane + 8, 0))
+    for port in range(8):
+        for k in range(2):
+            run.frame(port, minimum_frame(factory, port + 8 * k, port))
+    run.release()
+    run.drain()
+    read_counters(run, 0, 0)
+    read_counters(run, 0, 8)
 
 
 def latency(seed):
@@ -775,11 +901,7 @@ def errors(seed):
 
     # frame ends around the header length S, every S on a lane of its own
     run.input_gap(ALL, 0)
-    by_length = {}
-    for options in header_variants():
-        probe = factory.data(0, 0, payload=40, **options)
-        length = parse(probe.payload(), probe.length()).header_length
-        by_length.setdefault(length, options)
+    by_length = header_lengths(factory)
     for index, (length, options) in enumerate(sorted(by_length.items())):
         port = index % 8
         station = port + 8 * rng.randrange(4)

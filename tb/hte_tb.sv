@@ -958,10 +958,9 @@ module hte_tb;
     sync1 = !rst_n;
 
     if (checking) begin
-      // in the first cycle of a clk reset the data may still hold the last beat
+      // the words are 0 from the first cycle of a clk reset, a held beat too
       for (int l = 0; l < LANES; l++) begin
-        if (!eth_tvalid[l] && !(was_reset && first_reset_cycle)
-            && (eth_tdata[l] != '0 || eth_tkeep[l] != '0 || eth_tuser[l] != '0 || eth_tlast[l])) begin
+        if (!eth_tvalid[l] && (eth_tdata[l] != '0 || eth_tkeep[l] != '0 || eth_tuser[l] != '0 || eth_tlast[l])) begin
           fail($sformatf("eth%0d: tvalid low with %s", l, beat_text(eth_tdata[l], eth_tkeep[l], eth_tuser[l],
                                                                     eth_tlast[l])));
         end
