@@ -46,3 +46,52 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset pins still enter only through their synchronisers, whose flops stay off the chains"
+
+# the project's own checks, each shown failing on a planted bad input
+[[fault]]
+name = "broken_scan_chain"
+build = "make check-netlist-lane && python3 scripts/break_chain.py build/checks/hte_lane.v build/checks/hte_lane.v"
+command = "make check-scan-lane"
+says = "scan hte_lane: FAIL"
+needs = ["build/hte_lane/6_final.odb"]
+
+[[fault]]
+name = "ingress_count_without_reset"
+patch = "tests/four_state/no_count_reset.patch"
+command = "make check-four-state"
+says = "four-state: FAIL"
+
+[[fault]]
+name = "lane_over_slvt"
+build = "openroad -no_init -no_splash -python scripts/fault_database.py build/hte_lane/6_final.odb build/hte_lane/6_final.odb --to-slvt"
+command = "make check-slvt"
+says = "slvt share: FAIL"
+needs = ["build/hte_lane/6_final.odb", "build/hte/6_final.odb"]
+
+[[fault]]
+name = "lane_underfilled"
+build = "openroad -no_init -no_splash -python scripts/fault_database.py build/hte_lane/3_pdn.odb build/hte_lane/3_pdn.odb --remove-every 8"
+command = "make check-utilisation"
+says = "lane utilisation: FAIL"
+needs = ["build/hte_lane/3_pdn.odb"]
+
+[[fault]]
+name = "wide_lane_channel"
+build = "openroad -no_init -no_splash -python scripts/fault_database.py build/hte/6_final.odb build/hte/6_final.odb --move u_lane7 5"
+command = "make check-channels"
+says = "lane channels: FAIL"
+needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]
+
+[[fault]]
+name = "lane_count_off_rule"
+build = "openroad -no_init -no_splash -python scripts/fault_database.py build/hte/6_final.odb build/hte/6_final.odb --remove u_lane7"
+command = "make check-cells"
+says = "cells: FAIL"
+needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]
+
+[[fault]]
+name = "flat_clock_too_fast"
+build = "sed -i -E 's/^(create_clock -name clk -period) 833 /\\1 500 /' constraints/hte_func.sdc"
+command = "make check-flat-timing"
+says = "flat timing: FAIL"
+needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]

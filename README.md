@@ -11,7 +11,7 @@ station-to-lane table, the contexts and the counters. The block is built in
 ASAP7 at 1.2 GHz as two levels: the lane partition `hte_lane`, hardened once
 and placed eight times, and the top `hte` on an L-shaped outline.
 
-![the lane, routed](runs/lane_final.png)
+![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
 The design is **not signed off**. The lane is routed to GDS and its sign-off
 run passes every check but the open items in `signoff/pending`; the top is
@@ -22,7 +22,7 @@ placed, and its clock tree, routing and sign-off run are still to come.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed | hte_lane-1, 5f8ae9f |
-| core clock at SS, top | 0.833 ns | setup WNS +0.7 ps, placed, lanes by their views | top-place, see runs/ |
+| core clock at SS, top | 0.833 ns | setup WNS +0.7 ps, placed, lanes by their views | top-place, 8f4406e |
 | hold at FF, lane | 0 | +5.2 ps | hte_lane-1 |
 | scan shift, lane | 10 ns | setup WNS +5.36 ns | hte_lane-1 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 240a5bf |
@@ -34,14 +34,15 @@ placed, and its clock tree, routing and sign-off run are still to come.
 | static IR drop, lane share | 1.0% | 0.21% | hte_lane-1 |
 | static IR drop, top share | 2.0% | not run | |
 | cells as placed, about 233,000 | information | 206,295 at first placement (8 lanes) | runs/first_synthesis.rst |
-| mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 240a5bf |
+| mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bf38abb |
+| mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | bf38abb |
 | coverage | 90% lines and branches | 98.6%, 97.5% | bench, 5f8ae9f |
 
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
 ## Building and testing
 
-    make ci          # the CI test: bench, coverage, mutants, lane through global placement, early sign-off
+    make ci          # the CI test: bench and mutants, the lane through global placement, early sign-off
     make lane-final  # the lane to GDS (lane-abstract writes its views)
     make top-place   # the top through placement (REV=B0 for the B0 outline)
     make checks      # the project's own checks on what is built
