@@ -25,8 +25,9 @@ to the architecture is checked the same way.
      - serious
      - One credit per beat, the loop counted at 7 cycles, 8 buffer entries and
        8 credits, and the same transit stages for every lane.
-     - run workload on the farthest lane, and run long, which asserts one beat
-       per cycle on 1,500-byte frames
+     - run workload, which loads every lane up to the farthest at full rate
+       (150.06 Mframe/s a lane), and run long, which asserts one beat per cycle
+       on 1,500-byte frames into the farthest lane and into every lane
    * - R2
      - Eight ports at full rate with stations spread over the lanes by station
        modulo 8. A head frame that waits for a busy lane stalls its port, and
@@ -36,7 +37,8 @@ to the architecture is checked the same way.
      - The rate per lane is specified for traffic whose head frames do not
        collide (stations of port P owned by lane P modulo ``LANES``), and
        uniform traffic is measured as information.
-     - run workload for the rate, run uniform for the reported figure
+     - run workload for the rate (1,200.5 Mframe/s), run uniform for the
+       reported figure (770.9 Mframe/s)
    * - R3
      - The ingress registers, skid FIFOs, hub and port buffers alone take
        17,300 cells against 17,000 estimated for the whole top, and with
@@ -45,8 +47,9 @@ to the architecture is checked the same way.
      - The top is itemized at about 30,000 cells, and ``LANES`` is set by the
        rule from the first synthesis's counts, with the outputs and SRAMs
        following it.
-     - the first synthesis's cell counts per level, recorded with the choice
-       of ``LANES``
+     - run first placement of both levels, which counted 20,215 cells a lane
+       and 44,575 in the top, so 206,295 at 8 lanes, the count nearest
+       233,000
    * - R4
      - The last beat of an IPv4 frame needs 34 bits of sideband (station,
        flags, two status bits and the 16-bit L4 sum) on a 32-bit
@@ -70,8 +73,9 @@ to the architecture is checked the same way.
      - serious below 8 lanes
      - A table write of a lane number of ``LANES`` or more, and any access to
        such a lane, completes with ``csr_err`` and changes nothing.
-     - run registers, which writes every out-of-range value when ``LANES`` is
-       below 8 (at 8 every 3-bit value is a lane)
+     - run registers for the refused top addresses. At 8 lanes every 3-bit
+       value is a lane, so an out-of-range lane cannot occur, and the
+       refusal of one has not been run below 8 lanes.
    * - R7
      - With ``eth3_tready`` held low, the closed clock gates of lane 3's output
        and shift stages keep their stale beats through a ``rst_n`` pulse, and
@@ -80,7 +84,7 @@ to the architecture is checked the same way.
      - serious
      - The clock-gate wrapper ORs the synchronised reset into its enable.
      - run resets, with a reset during long output back-pressure, and the
-       four-state simulation after reset
+       four-state check of ``make checks`` after reset
    * - R8
      - A counter clear written between a frame update's read and its
        write-back is overwritten yet acknowledged. A context written as two
@@ -89,7 +93,8 @@ to the architecture is checked the same way.
      - A counter write enters the update queue as a new base value. Context
        word 0 is staged and written together with word 1.
      - run races, which checks that each frame sees a whole context and that
-       no acknowledged write is lost
+       no acknowledged write is lost, run registers for the held word 0, and
+       run station for counters near the carry and the wrap
    * - R9
      - ``csr_addr`` may arrive 1.8 ns after a ``reg_clk`` edge within its
        budget, but the ``clk`` side read the words two ``clk`` edges
@@ -98,15 +103,16 @@ to the architecture is checked the same way.
      - The bridge captures the request and the words at the pins in
        ``reg_clk`` flops and synchronises the registered request. The held
        words are bounded by a maximum delay below one ``clk`` period.
-     - the sign-off crossings check, and the maximum delay on the held words
-       in the constraints
+     - the maximum delay on the held words in the constraints, and the top's
+       sign-off crossings check, which has not been run yet
    * - R10
      - The latency table left out the lane's input buffer (the total is 16
        cycles, not 15). ``scan_en`` was held by case analysis in both modes,
        so its transitions were never timed.
      - minor
      - The table counts the buffer. ``scan_en`` is a timed input in ``shift``.
-     - run latency, and the timing of the ``shift`` mode
+     - run latency, which prints 17 cycles, and the timing of the ``shift``
+       mode (+5.36 ns in the lane, run hte_lane-1, not run yet at the top)
    * - S1
      - With ``eth0_tready`` low, two 5-beat frames B and C of different
        stations are started 8 cycles apart and collect in lane 0's buffer.
@@ -118,17 +124,17 @@ to the architecture is checked the same way.
        buffer, counting only advancing cycles, and each frame carries its
        context with it.
      - run backpressure, with short frames of differently tagged stations
-       behind a stalled output
+       behind a stalled output, and run station, with short frames of one
+       station bunched behind a stalled output on every lane
    * - S2
      - Between lanes 2 and 3 the buses of five lanes need 815 wires. The B0
        band of 19.44 um has 708 tracks on M4 and M6 (115% needed before
        straps, clock and register buses), and the shortage appears only once
        the A0 outline and pins are fixed.
      - serious
-     - The A0 band is 45.36 um deep, so that the B0 band keeps 31.51 um with
-       1,148 tracks (71% used).
-     - the B0 floorplan's global route with the lane abstracts, which has not
-       been run yet
+     - The A0 band is 45.36 um deep, so that the B0 band keeps 31.32 um
+       with 652 tracks on M4 and 489 on M6, 1,141 in all (71% used).
+     - the B0 global route with the lane abstracts, not run yet
    * - S3
      - ``rst_n`` alone falls in mid-traffic about 300 ps before a ``clk``
        edge. With asynchronous assertion ``wlanP_tready`` changes inside the
@@ -139,8 +145,9 @@ to the architecture is checked the same way.
      - Reset synchronisers synchronise assertion as well as release, with two
        flops and no asynchronous reset. Only that clocked signal gates tready
        and tvalid and enters the clock-gate enables.
-     - run resets, with ``rst_n`` alone in mid-traffic, and the sign-off
-       timing of ``wlanP_tready``, which now starts at a clocked flop
+     - run resets, with ``rst_n`` alone in mid-traffic. The sign-off timing
+       of ``wlanP_tready``, which now starts at a clocked flop, has not been
+       run yet at the top.
    * - S4
      - ``rst_n`` alone pulses after 3 beats of a 10-beat frame on port 2. The
        engine holds beat 4 valid, and once tready rises the block takes it as

@@ -15,7 +15,9 @@ Hand-off views
 Both revisions are delivered. The views of each revision's top are written
 from that revision's routed database. The lane views are written once, from
 the routed lane database, and delivered unchanged with both revisions.
-``make views`` writes the views.
+``make views`` writes the views. The lane views exist, written from the
+routed lane database of run hte_lane-1. The top's views wait for its clock
+tree and routing, which have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +98,11 @@ Clocks and resets at the boundary
 port registers, because the budgets of the ``wlan`` and ``eth`` ports are
 synchronous to it. The port budgets count from the mean clock arrival at the
 block's port registers. The block's Liberty view gives the insertion delay from
-the ``clk`` pin to those registers, and the SoC's tree is balanced to it.
+the ``clk`` pin to those registers, and the SoC's tree is balanced to it. The
+top's clock tree has not been built yet, so that figure is not known. Inside
+the block the top's tree must allow for the lanes' own insertion delay, which
+the lane's Liberty view gives as 225 ps at SS and 139 ps at FF from its clock
+pin (run hte_lane-1).
 
 ``reg_clk`` runs at up to 250 MHz and needs no phase relation to ``clk``.
 
@@ -182,7 +188,7 @@ Abstracts
 The lane abstract is written from the routed lane database, because the top's
 clock tree is balanced to the lane's internal clock arrival and an abstract
 taken before routing gives a different latency. The lane's LEF gives its outline
-(95.04 x 138.24 um, the plan's estimate), the signal pins on its north edge
+(96.336 x 138.24 um), the signal pins on its north edge
 (frame input, credit, ready, register slave, clock, reset and scan) and south
 edge (``eth_*``), the supply pins on M5 and obstructions on M1 to M5.
 
@@ -208,30 +214,29 @@ wired straight to the top's pins.
    * - Bits
      - Chains
      - Clock
-     - Length, estimated
-   * - 0 to 2
+     - Length (flops)
+   * - 0 and 1
      - top
      - ``clk``
-     - about 3,500 each
+     - 3,683 each
+   * - 2
+     - top
+     - ``clk``
+     - 3,682
    * - 3
      - top
      - ``reg_clk``
-     - about 150
+     - 150
    * - 4L + 4 to 4L + 7
      - lane L
      - ``clk``
-     - about 1,250 each
+     - 1,280 to 1,281
 
-The lengths are estimates from the register widths, and the stitched netlist
-of each level gives the exact ones. The top's ``clk`` side holds about 10,500
-flops: 6,480 in the ingress registers and skid FIFOs (8 ports x 5 x 162),
-2,592 in the hub and transit registers (2 x 8 x 162), 768 in the station table
-and about 700 in the allocators, credits and bridge. Its ``reg_clk`` chain
-holds the bridge's 80 pin flops and 66 response flops. A lane holds about
-5,000 flops: 1,458 in the input register and buffer (9 x 162), 810 in the
-five-beat window, about 1,800 in the parse, build, shift and output stages and
-about 900 in the context and checksum units. The flow balances the chains of a
-level to within one flop.
+The lengths are those of the stitched netlists, as the scan check of
+``make checks`` reads them. The top holds 11,198 scan flops, 11,048 on its
+``clk`` side and 150 on its ``reg_clk`` chain. A lane holds 5,123. The flow
+balances the chains of a level to within one flop, and every chain shifts
+through in the scan check.
 
 The order of the flops in each chain is the flow's stitching by placement, as
 the level's netlist holds it. ASAP7's scan flop has an inverted output only,
@@ -247,9 +252,10 @@ Changes in B0
    * - Item
      - B0 against A0
    * - notch
-     - 13.85 um deeper along its south-facing inner edge
+     - 14.04 um (52 rows) deeper along its south-facing inner edge, so
+       748.656 x 111.24 um
    * - area
-     - 6% smaller, 160,296.02 um2
+     - 6.10% smaller, 161,894.5 um2 against 172,405.6 um2
    * - bounding box
      - unchanged
    * - ``wlan0`` to ``wlan3`` pins

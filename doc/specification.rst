@@ -31,12 +31,45 @@ Number of lanes
 ~~~~~~~~~~~~~~~
 
 ``LANES`` is 8. The count is the one whose placed total, ``LANES`` times the
-cells of a lane plus the cells of the top, comes nearest 233,000 cells. With
-the estimates of `Budgets`_, 8 lanes give 8 x 27,000 + 30,000 = 246,000 cells
-(13,000 over) and 7 lanes give 219,000 (14,000 under), so 8 is nearest. These
-are the plan's estimates, and the cell counts of the first synthesis replace
-them. The output ports and SRAMs follow the lane count, so the block has eight
-output ports and 32 SRAMs.
+cells of a lane plus the cells of the top, comes nearest 233,000 cells. The
+first placement of each level (run first placement, both levels) gave these
+counts, without taps, fill and decap and with the lanes counted as macros at
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesised
+     - Placed
+   * - ``hte_lane``
+     - 19,933
+     - 20,215
+   * - ``hte`` (own logic, globally placed and stitched, before repair)
+     - 36,984
+     - 44,575
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Total as placed
+     - Distance from 233,000
+   * - 6
+     - 6 x 20,215 + 44,575 = 165,865
+     - 67,135
+   * - 7
+     - 7 x 20,215 + 44,575 = 186,080
+     - 46,920
+   * - 8
+     - 8 x 20,215 + 44,575 = 206,295
+     - 26,705
+
+Eight lanes come nearest. The output ports and SRAMs follow the lane count, so
+the block has eight output ports and 32 SRAMs. Later stages change the counts.
+After its clock tree and routing (run hte_lane-1) the lane has 25,158 cells,
+of which 3,800 are hold buffers and 1,047 are tree cells. The top after
+timing repair (run top-place) has 44,884.
 
 Levels
 ------
@@ -224,25 +257,44 @@ reset, which uses ``sof`` (see the Interface document, section Reset).
 Top pipeline
 ------------
 
-A beat passes five registers of the top before it reaches a lane:
+A first beat is accepted at edge 0 and reaches the lane input register at
+edge 5. The top's registers on the way are these:
 
-1. The ingress register at the port's pins, followed by a skid FIFO of four
-   entries, so that ``wlanP_tready`` is registered and a port sustains one
-   frame per 8 cycles.
-2. The lookup and request stage. On a frame's first beat the station index
-   reads the station-to-lane table, and the port requests that lane. The
-   table has 256 entries of 3 bits and one read port for each input port. It
-   is written over the register port and resets to station modulo
-   ``LANES``.
-3. The grant register of the lane's allocator. Each lane has a round-robin
-   allocator over the eight ports. It grants whole frames and closes in one
-   cycle.
-4. The hub register. The hub is an 8-input one-hot AND-OR for each lane and
-   bit.
-5. The transit register in the band above the lane. It limits the bus's
-   wires to about 350 um in a cycle and gives all lanes the same latency.
+.. list-table::
+   :header-rows: 1
 
-The lane input register follows.
+   * - Edge
+     - Register
+     - Job
+   * - 0
+     - ingress register
+     - takes the beat at the port's pins, so that ``wlanP_tready`` is
+       registered
+   * - 1
+     - skid queue entry and head descriptor
+     - the station lookup is written with the first beat into a skid queue
+       of four entries, and the head descriptor requests the lane
+   * - 2
+     - grant
+     - the lane's allocator grants the port
+   * - 3
+     - hub register
+     - the beat leaves the lane's hub
+   * - 4
+     - transit register
+     - the beat crosses the band above the lane
+   * - 5
+     - lane input register
+     - the beat enters the lane
+
+The station-to-lane table has 256 entries of 3 bits and one read port for
+each input port. It is written over the register port and resets to station
+modulo ``LANES``. Each lane has a round-robin allocator over the eight ports,
+which grants whole frames and closes in one cycle. The hub is an 8-input
+one-hot AND-OR for each lane and bit. The transit register limits the bus's
+wires to about 350 um in a cycle and gives all lanes the same latency. The
+skid queue lets a port sustain one frame per 8 cycles behind the registered
+``wlanP_tready``.
 
 Flow control
 ~~~~~~~~~~~~
@@ -269,8 +321,21 @@ the frames behind it on its port. A lane reaches 150 Mframe/s when the head
 frames of the ports that feed it do not collide, for example when the stations
 of port P are owned by lane P modulo ``LANES``. The workload run uses that
 mapping to measure throughput. Under uniformly spread stations an input-queued
-8x8 switch carries about 62% of its load, about 740 Mframe/s. The uniform run
-measures that figure and reports it as information, not as a target.
+8x8 switch carries about 62% of its load. The uniform run measures that case
+and reports it as information, not as a target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Bench run
+     - Measured
+   * - stations of port P owned by lane P
+     - workload
+     - 1,200.5 Mframe/s over 8 lanes, 150.06 Mframe/s a lane
+   * - uniformly spread stations
+     - uniform
+     - 770.9 Mframe/s (64% of 1,200)
 
 Lane pipeline
 -------------
@@ -302,6 +367,40 @@ Lane pipeline
    * - output stage
      - output register and a skid buffer registered on ``eth_tready``
 
+The lane's stages are counted from its input register (E0) to the edge at
+which ``eth_tvalid`` rises (E12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - lane input register
+   * - E1
+     - buffer write, with the keep decode, bytes past the frame's end
+       cleared, and the length and bad-keep flag stored
+   * - E2
+     - buffer read into window position 0, with the 8-cycle start spacing and
+       the credit, lookup and count pulses registered
+   * - E3 to E6
+     - window positions 1 to 4
+   * - E7
+     - parse stage 1
+   * - E8
+     - parse stage 2 (header length S, EtherType, IPv4 version and IHL,
+       runt, translated, and the shift D = S - H)
+   * - E9
+     - header builder and checksum set-up
+   * - E10
+     - shift stage 1 (whole-beat select and the checksum's beat sums)
+   * - E11
+     - shift stage 2 (rotate by 0, 4, 8 or 12 bytes, checksum totals and
+       the IPv4 check)
+   * - E12
+     - output register (rotate by 0 to 3 bytes, header overlay, ``tkeep``
+       and ``tuser``), and ``eth_tvalid`` rises
+
 With ``eth_tready`` high the lane takes one beat per cycle and one frame per 8
 cycles indefinitely. The header window waits for five beats on each frame, so
 the latency does not depend on the header type. A frame that is not translated
@@ -315,7 +414,13 @@ The lane enforces the minimum of 8 cycles between frame starts a second time,
 where it reads its input buffer, and counts only cycles in which its
 pipeline advances. Back-pressure on ``eth_tready`` lets the buffer fill, and
 when it drains, two short frames would otherwise start closer than 8 cycles
-apart. All per-frame work in the lane relies on this spacing.
+apart.
+
+The lane spaces frame starts by 8 advancing cycles once more at the window's
+exit. A frame whose first beats arrive with gaps is held in the window until
+its five beats are in, and the next frame would otherwise close up behind it.
+Each frame carries its context with it in a queue of two entries. All
+per-frame work in the lane relies on this spacing.
 
 Contexts
 ~~~~~~~~
@@ -335,13 +440,34 @@ Counters
 ~~~~~~~~
 
 Each station has a 64-bit frame count and a 64-bit byte count, one in each
-counter macro. An update enters a queue at the frame's last beat. It reads the
-SRAM, adds in two registered 32-bit halves and writes back within 8 cycles.
+counter macro. An update enters a queue at the frame's last beat and
+passes this pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - issue, SRAM read at the station, and the station compare for
+       forwarding registered
+   * - t+1
+     - SRAM data registered
+   * - t+2
+     - low 32-bit add, on the previous operation's low sum when forwarding
+       (a register write takes its own value)
+   * - t+3
+     - high 32-bit add with the registered carry
+   * - t+4
+     - write-back
+
 Because frame starts are at least 8 advancing cycles apart, at most two last
 beats fall within 8 cycles (a long frame followed by a one-beat frame), so the
 queue needs room for two frame updates beside any register write that waits in
-it. When the next update is for the same station and its
-read would return a stale word, the adder takes the pending sum instead.
+it. Operations issue at t and t+1 at most and then not before t+6, which gives
+two operations per six cycles against a need of one per eight. Only an
+operation one cycle behind the previous one can read a stale word, and only
+that case forwards.
 
 A register write to a counter enters the same queue as a new base value, in
 order with the frame updates, so that an update in flight cannot restore the
@@ -371,25 +497,20 @@ edge at which ``ethL_tvalid`` rises for it, without contention.
    :header-rows: 1
 
    * - Level
-     - Stages
+     - Edges
      - Cycles
    * - top
-     - ingress, lookup and request, grant, hub, transit
+     - accepted at edge 0, lane input register at edge 5
      - 5
    * - lane
-     - lane input register, buffer, five-beat window, two parse stages,
-       build, two shift stages, output
-     - 11
+     - E0 to E12 (see `Lane pipeline`_)
+     - 12
    * - total
-     -
-     - 16 (at most 18)
+     - ``eth_tvalid`` rises at edge 17
+     - 17 (at most 18)
 
-The lane's 11 cycles are the plan's estimate. The latency run prints the
-measured total.
-
-The budget is split at the lane boundary. The top captures the first beat in
-the lane input register at edge 5 at the latest. The lane raises
-``eth_tvalid`` at most 12 edges later, so the total is at most 17 cycles.
+The latency run prints 17. The one cycle under the limit of 18 is the only
+margin, so a stage added at either level must be matched by one taken out.
 
 Memories
 --------
@@ -442,46 +563,53 @@ The outline is an L. The receive reorder engine sits in its northeast notch.
      - Size (um)
      - Contains
    * - lane
-     - 95.04 x 138.24
+     - 96.336 x 138.24
      - four SRAMs and the lane's cells
    * - lane row along the south edge
-     - 835.92 x 138.24
+     - 846.288 x 138.24
      - the 8 lanes with 7 channels of 10.8 um
    * - south strip
-     - 846.72 x 5.4
+     - 856.656 x 5.4
      - output port buffers
    * - band above the lanes
-     - 846.72 x 45.36
+     - 856.656 x 45.36
      - ingress of ports 0 to 3, hub, transit registers, register bus stages
    * - northwest leg
      - 108 x 97.2
      - ingress of ports 4 to 7, register bridge, station table, clock and
        reset entry
    * - notch
-     - 738.72 x 97.2
+     - 748.656 x 97.2
      - nothing
 
-The sizes follow from the lane and the band:
+The lane's size follows from its cells and SRAMs at 46% utilisation over a
+core 137.70 um tall:
 
-- The lane row is 8 x 95.04 + 7 x 10.8 = 835.92 um wide. Each channel is
-  10.8 um, within the limit of 12 um.
-- The block is 835.92 + 2 x 5.4 = 846.72 um wide, which leaves 5.4 um between
-  the row and the east and west edges.
+- The standard cells take 3,263.3 um2, counted as their scan twins, and the
+  four SRAMs take 4 x 16.72 x 42 = 2,809.0 um2, 6,072.3 um2 in all.
+- At 46% the core is 6,072.3 / 0.46 / 137.70 = 95.87 um wide.
+- One row is added north and south (137.70 + 2 x 0.27 = 138.24 um) and
+  0.216 um east and west, and the width is rounded up to a step of
+  0.432 um, so the lane is 96.336 x 138.24 um with a core of
+  95.904 x 137.70 um.
+- The utilisation is 6,072.3 / (95.904 x 137.70) = 45.98% at the start of
+  placement (``make checks``) and 50.65% routed (run hte_lane-1), after the
+  clock tree and hold buffers.
+
+The block's sizes follow from the lane and the band, as the top floorplan's
+build report gives them:
+
+- The lane row is 8 x 96.336 + 7 x 10.8 = 846.288 um wide. Each channel is
+  10.8 um (``make checks``), within the limit of 12 um.
+- The block is 846.288 + 2 x 5.184 = 856.656 um wide, which leaves 5.184 um
+  between the row and the east and west edges.
 - The block is 5.4 + 138.24 + 45.36 + 97.2 = 286.2 um tall.
-- The bounding box is 846.72 x 286.2 = 242,331.26 um2. The notch is
-  (846.72 - 108) x 97.2 = 738.72 x 97.2 = 71,803.58 um2, so the block's area
-  is 170,527.68 um2.
+- The bounding box is 856.656 x 286.2 = 245,174.95 um2. The notch is
+  (856.656 - 108) x 97.2 = 748.656 x 97.2 = 72,769.36 um2, so the block's
+  area is 172,405.6 um2.
 
 The band's depth of 45.36 um is set by the routing tracks that B0 needs (see
 `Revision B0`_), not by its cells.
-
-The lane's size is the plan's estimate at 46% utilization (standard cells and
-macros over the lane's core). The core is 95.04 x 138.24 = 13,138.33 um2, and
-the four SRAMs take 4 x 16.72 x 42 = 2,808.96 um2 of it (21.4%). At 46% that
-leaves 0.46 x 13,138.33 - 2,808.96 = 3,234.67 um2 for 27,000 cells, about
-0.12 um2 a cell. The first synthesis gives the lane's cell area, and the
-lane's width is revised so that cells and macros fill 46% of its core. The
-row, the block's width and its area then follow from the formulas above.
 
 Inside the lane, data flows from the north edge (input bus, credit, register
 slave and clock) to the south edge (output bus). The SRAMs stand flush with
@@ -572,7 +700,9 @@ at 2 mW, so 8 mW per lane and 64 mW for the block.
      - 18.9 mV
 
 The sign-off check computes power and drop at the typical corner, its default,
-so the drops it judges are those at 0.7 V.
+so the drops it judges are those at 0.7 V. The lane's drop, fed at its M5
+pins, is 0.21% (1.5 mV at 25.4 mW, run hte_lane-1) against its share of 1.0%.
+The top's drop has not been run yet.
 
 Clock plan
 ----------
@@ -583,6 +713,29 @@ lane's north edge and to the top's register groups. The top's registers are
 balanced to the arrival at the lanes' internal registers, which the lane's
 timing view gives, so that the paths across the lane boundary see little skew.
 ``reg_clk`` has a small tree in the leg.
+
+The lane's tree (run hte_lane-1) gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean register arrival from the lane's clock pin
+     - 257 ps
+     - 188 ps
+     - 150 ps
+   * - insertion delay in the lane's Liberty view
+     - 225 ps
+     -
+     - 139 ps
+
+The skew is 35 ps, the skew at the lane's ports 18 ps and the clock slew
+33 ps at TT. The top's tree must allow for the insertion delay of the lane's
+view, 225 ps at SS and 139 ps at FF, when it balances its own registers to the
+lanes. The top's clock tree has not been built yet.
 
 The clock gates are ``hte_clock_gate``, an ASAP7 ICG whose test enable is
 driven by ``scan_en`` and whose enable includes the synchronised reset.
@@ -595,8 +748,24 @@ reset and crossing synchronisers. Each lane has 4 chains, and the top has 3
 ``clk`` chains and 1 ``reg_clk`` chain. No chain crosses between the two
 clocks. The lanes' chains go straight to top-level pins, so the block has
 4 x ``LANES`` + 4 = 4 x 8 + 4 = 36 scan inputs and 36 scan outputs, numbered as
-in the Interface document, section Ports. The chains' lengths and order are in
-the integration notes, section Scan chains.
+in the Interface document, section Ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan flops
+   * - ``hte_lane``
+     - 4 of 1,280 to 1,281 flops
+     - 5,123
+   * - ``hte`` (own logic)
+     - 3 ``clk`` chains and 1 ``reg_clk`` chain
+     - 11,198
+
+Every one of the 36 chains shifts through in the scan check of
+``make checks``. The chains' lengths and order are in the integration notes,
+section Scan chains.
 
 Shift runs at 100 MHz. The scan ports have 4.0 ns outside the block in each
 direction, 40% of the 10 ns shift period. This figure is the plan's, since
@@ -609,52 +778,61 @@ Budgets
    :header-rows: 1
 
    * - Budget
-     - Figure
+     - Limit
+     - Measured
    * - cells as placed
-     - 27,000 per lane and about 30,000 in the top (plan's estimates)
+     - ``LANES`` chosen nearest 233,000 cells in all
+     - 20,215 a lane and 44,575 in the top (first placement), 206,295 in all
    * - SLVT cells
      - at most 32% of the cells at each level, with LVT for flops and clock
        buffers
+     - 8.7% in the lane routed (hte_lane-1), 4.2% in the top placed
+       (top-place)
    * - placed setup at SS, with scan, clock gates, 5% OCV and uncertainty
      - within 42 ps (5% of the period) before routing starts
+     - +0.7 ps in the top with the lanes by their views (top-place)
    * - hold inside the lane
      - 6 ps kept for flat timing
+     - +5.2 ps at FF, routed (hte_lane-1)
 
-The top's estimate is itemized below. The first synthesis replaces it with
-counts.
+The top came out at 44,575 placed cells against the 30,000 estimated. The
+excess is the ingress and skid registers, which with the hub and transit
+registers hold most of the top's 11,198 scan flops, and the port and repeater
+buffers that placement added.
+The block is smaller than 233,000 cells because the lanes need fewer cells
+than the 27,000 estimated. No logic is added to reach a size.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Top logic
-     - Cells
-   * - ingress registers and skid FIFOs
-     - 6,450 flops and 2,600 muxes
-   * - station table with eight read ports
-     - 3,200
-   * - hub AND-OR
-     - 5,200
-   * - hub registers
-     - 1,300
-   * - transit registers
-     - 1,300
-   * - port buffers
-     - 3,000
-   * - repeaters
-     - 2,000 to 4,000
-   * - allocators, credits and bridge
-     - 2,000
-   * - total
-     - 27,050 to 29,050, taken as about 30,000
+The lane's hold slack is 0.8 ps less than the 6 ps kept for flat timing.
+Flat timing with parasitics has not been run yet and decides whether the
+margin suffices.
 
 Revision B0
 -----------
 
-In B0 the reorder engine takes a strip of 6% of the block's area along the
-notch's south-facing inner edge, out of the band. The strip's area is
-0.06 x 170,527.68 = 10,231.66 um2. Over the edge's 738.72 um it is
-10,231.66 / 738.72 = 13.85 um deep, so the band under the notch keeps
-45.36 - 13.85 = 31.51 um.
+In B0 the reorder engine takes a strip of at least 6% of the block's area
+along the notch's south-facing inner edge, out of the band. Exactly 6% would
+be 0.06 x 172,405.6 / 748.656 = 13.82 um deep. The strip is rounded up to
+whole rows, so that the neighbour gets at least 6%, and is 52 rows of 0.27 um,
+14.04 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - area (um2)
+     - 172,405.6
+     - 172,405.6 - 14.04 x 748.656 = 161,894.5
+   * - strip's share of the A0 area
+     -
+     - 14.04 x 748.656 / 172,405.6 = 6.10%
+   * - band under the notch (um)
+     - 45.36
+     - 45.36 - 14.04 = 31.32
+   * - notch (um)
+     - 748.656 x 97.2
+     - 748.656 x 111.24
 
 The band's depth is set by the lane buses that cross it. Each lane's bus is
 162 wires (128 data, 16 keep, 16 user, last and valid) plus its credit return,
@@ -662,7 +840,7 @@ The band's depth is set by the lane buses that cross it. Each lane's bus is
 the line between lanes 2 and 3, which is 5 x 163 = 815 wires. A hub further
 east would be worse, because all eight port buses (8 x 162 = 1,296 wires)
 would then cross. The long horizontal wires run on M4 (48 nm pitch) and M6
-(64 nm pitch).
+(64 nm pitch), and each layer has the depth over its pitch in whole tracks.
 
 .. list-table::
    :header-rows: 1
@@ -680,15 +858,16 @@ would then cross. The long horizontal wires run on M4 (48 nm pitch) and M6
      - 1,653
      - 49%
    * - B0
-     - 31.51
-     - 656
-     - 492
-     - 1,148
+     - 31.32
+     - 652
+     - 489
+     - 1,141
      - 71%
 
-The remaining 333 tracks of the B0 band carry the M6 straps, the clock trunk
-and the register buses. The B0 top is taken through global routing with the
-lane abstracts before the A0 outline is frozen.
+The remaining 326 tracks of the B0 band carry the M6 straps, the clock trunk
+and the register buses. The B0 global route with the lane abstracts, which
+would show that these tracks suffice, has not been run yet. B0's placement (``make top-place`` with ``REV=B0``)
+reaches +0.6 ps of setup slack at SS.
 
 B0 reuses the A0 lane databases unchanged. The strip leaves the lane row as
 it is, so the lanes keep their A0 places and channels unless the B0 top moves
@@ -706,3 +885,61 @@ the top's testbench, and its power comes from the top's workload run. The
 workload run prints the figures ``mframes_per_s`` and ``lanes``. Only the
 latency run prints ``latency_cycles``, because it is the only run without
 contention.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Result
+     - Run
+   * - ``hte_lane``
+     - setup WNS, ``func`` at SS
+     - +9.2 ps
+     - hte_lane-1
+   * - ``hte_lane``
+     - hold, ``func`` at FF
+     - +5.2 ps
+     - hte_lane-1
+   * - ``hte_lane``
+     - setup WNS, ``shift``
+     - +5.36 ns
+     - hte_lane-1
+   * - ``hte_lane``
+     - static IR drop
+     - 0.21% (1.5 mV at 25.4 mW)
+     - hte_lane-1
+   * - ``hte_lane``
+     - DRC and LVS
+     - pass
+     - hte_lane-1
+   * - ``hte``
+     - placed setup WNS at SS, lanes by their views
+     - +0.7 ps
+     - top-place
+   * - ``hte_b0``
+     - placed setup WNS at SS, lanes by their views
+     - +0.6 ps
+     - ``make top-place`` with ``REV=B0``
+   * - ``hte``
+     - latency
+     - 17 cycles
+     - bench run latency
+   * - ``hte``
+     - throughput
+     - 1,200.5 Mframe/s
+     - bench run workload
+
+The worst placed paths of the top run from the read select of the skid
+queues in the leg to the hub registers of far lanes.
+
+The mutant draws are caught 30 of 30, and 20 of 20 in control logic, at the
+top and 30 of 30, and 19 of 20 in control logic, in the lane. The lane's
+survivor adds SRAM reads whose data no output uses, so no port can show it.
+The bench covers 98.6% of the RTL's lines and 97.5% of its branches.
+
+The top's clock tree, routing, GDS and sign-off have not been run yet, nor
+flat timing with parasitics, the top's IR drop and the B0 global route.

@@ -44,7 +44,7 @@ Lines from the run::
    * - utilisation (cells and SRAMs over the core)
      - 46.9%
      - 50.7%
-   * - clock latency, skew, slew at TT
+   * - clock latency at SS, skew, slew at TT
      - ideal
      - 257 ps, 35 ps, 33 ps
    * - static IR drop

@@ -38,6 +38,16 @@ has its record beside this table.
      - 0
      - 13,317
      - lane_signoff_1
+   * - hte_lane-2
+     - ``hte_lane``
+     - sign-off, recorded
+     - +9.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 13,317
+     - lane_signoff_2
    * - first placement
      - ``hte``
      - placed
