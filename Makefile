@@ -8,4 +8,4 @@ include flow/ci.mk
 
 .PHONY: help
 help:
-	@echo "targets: lane-place top-place bench signoff views"
+	@echo "targets: ci lane-gpl lane-place lane-final lane-abstract top-place checks check-faults"

@@ -15,9 +15,10 @@ Hand-off views
 Both revisions are delivered. The views of each revision's top are written
 from that revision's routed database. The lane views are written once, from
 the routed lane database, and delivered unchanged with both revisions.
-``make views`` writes the views. The lane views exist, written from the
-routed lane database of run hte_lane-1. The top's views wait for its clock
-tree and routing, which have not been run yet.
+``make lane-final lane-abstract`` writes the lane's GDS, LEF and Liberty
+views, from the routed lane database of run hte_lane-1. The top's views, and
+a make target that writes every hand-off view of a revision, wait for the
+top's clock tree and routing, which have not been run yet.
 
 .. list-table::
    :header-rows: 1
