@@ -48,6 +48,16 @@ has its record beside this table.
      - 0
      - 13,317
      - lane_signoff_2
+   * - hte_lane-3
+     - ``hte_lane``
+     - SIGNOFF PASS
+     - +9.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 13,317
+     - lane_signoff_3
    * - first placement
      - ``hte``
      - placed

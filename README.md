@@ -13,18 +13,19 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
-The design is **not signed off**. The lane is routed to GDS and its sign-off
-run passes every check but the open items in `signoff/pending`; the top is
-placed, and its clock tree, routing and sign-off run are still to come.
+The design is **not signed off**. The lane partition `hte_lane` is signed
+off (SIGNOFF PASS, run hte_lane-3 in runs/). The top is placed, and its clock
+tree, routing, GDS and sign-off run are still to come; `signoff/pending`
+lists every open item with its figure.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed | hte_lane-1, 5f8ae9f |
+| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | hte_lane-3, a7faa10 |
 | core clock at SS, top | 0.833 ns | setup WNS +0.7 ps, placed, lanes by their views | top-place, 8f4406e |
-| hold at FF, lane | 0 | +5.2 ps | hte_lane-1 |
-| scan shift, lane | 10 ns | setup WNS +5.36 ns | hte_lane-1 |
+| hold at FF, lane | 0 | +5.2 ps | hte_lane-3 |
+| scan shift, lane | 10 ns | setup WNS +5.36 ns | hte_lane-3 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 240a5bf |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 240a5bf |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 240a5bf |
@@ -32,11 +33,12 @@ placed, and its clock tree, routing and sign-off run are still to come.
 | plain channels between lanes | 12 um | 10.8 um | make checks |
 | lane utilisation at placement start | 46% | 45.98% | make checks |
 | static IR drop, lane share | 1.0% | 0.21% | hte_lane-1 |
+| DRC and LVS, lane | no marker beyond a stock block's | pass | hte_lane-3 |
 | static IR drop, top share | 2.0% | not run | |
 | cells as placed, about 233,000 | information | 206,295 at first placement (8 lanes) | runs/first_synthesis.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bf38abb |
 | mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | bf38abb |
-| coverage | 90% lines and branches | 98.6%, 97.5% | bench, 5f8ae9f |
+| coverage | 90% lines and branches | 98.6%, 97.5% (top); lane run passes | bench, 5f8ae9f; hte_lane-3 |
 
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
