@@ -42,6 +42,24 @@ lists every open item with its figure.
 
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
+## Known weaknesses
+
+- The reference model accepts either runt value for a frame that is not a
+  data frame and is between 24 bytes and its parsed header length, and for a
+  mesh frame with AE = 11; the interface fixes the rule, the bench does not.
+- The bench takes a lane as quiet 32 cycles after the fabric's ready rises
+  before it holds consecutive output frames 8 cycles apart; the interface
+  bounds no such time.
+- Three mutants change nothing at the ports and survive: the bridge's command
+  load stuck at 1 and the counter's write-back of an unchanged word (top
+  draw, seed 2), and an extra context-word SRAM read (lane draw).
+- The lane's worst setup paths run from ``eth_tready`` into the output
+  stage's clock-gate enables (+10.5 ps) and from the synchronised reset to
+  the gated ``eth_*`` outputs (+24 ps), in run hte_lane-3.
+- The transit registers of lanes 5 to 7 are placed near the hubs rather than
+  over their lanes in run top-place, so the wire to those lanes' input
+  registers is long.
+
 ## Building and testing
 
     make ci          # the CI test: bench and mutants, the lane through global placement, early sign-off
