@@ -53,9 +53,9 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 - Three mutants change nothing at the ports and survive: the bridge's command
   load stuck at 1 and the counter's write-back of an unchanged word (top
   draw, seed 2), and an extra context-word SRAM read (lane draw).
-- The lane's worst setup paths run from ``eth_tready`` into the output
+- The lane's worst setup paths run from `eth_tready` into the output
   stage's clock-gate enables (+10.5 ps) and from the synchronised reset to
-  the gated ``eth_*`` outputs (+24 ps), in run hte_lane-3.
+  the gated `eth_*` outputs (+24 ps), in run hte_lane-3.
 - The transit registers of lanes 5 to 7 are placed near the hubs rather than
   over their lanes in run top-place, so the wire to those lanes' input
   registers is long.
