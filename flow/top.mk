@@ -72,7 +72,8 @@ TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_L
   TOP_SDC=$(TOP_SDC) TOP_DENSITY=$(TOP_DENSITY) TOP_DONT_USE='$(TOP_DONT_USE)'
 TOP_LIBS_FF := $(call asap7_libs,FF)
 TOP_BACK_ENV = $(TOP_ENV) TOP_LIBS_FF='$(TOP_LIBS_FF)' TOP_LANE_LIB_FF='$(TOP_LANE_LIB_FF)' \
-  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
+  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
 # a stage's log is kept, and its tail shown when it fails
 top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
@@ -140,10 +141,12 @@ TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 40
 TOP_SETUP_MARGIN_PS := 0
 TOP_HOLD_MARGIN_PS := 10
+TOP_HOLD_BUFFER_PERCENT := 20
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.gds
 
@@ -151,7 +154,7 @@ $(TOP_LANE_LIB_FF): $(TOP_LANE_LEF) ;
 
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb $(TOP_LANE_LIB_FF) flow/top/cts.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_CTS_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_STEP_PS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_SETUP_MARGIN_PS) \
-	  $(TOP_HOLD_MARGIN_PS))
+	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	@$(call top_back_run,TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
@@ -165,17 +168,27 @@ top-clean:
 # global route, repair on its parasitics, detailed route and fill
 TOP_ROUTE_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
-TOP_ROUTE_ADJUSTMENT := 0.25
+# the router's capacity taken off each layer range, in pairs of range and share
+TOP_ROUTE_ADJUSTMENT := M2-M7 0.25
 TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_cts.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
-	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_FILL_CELLS) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS))
+# global route with repair on its parasitics, judged before detailed route
+$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/5_cts.odb flow/top/grt.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
+	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' STAGE=5_1_grt $(OPENROAD_RUN) flow/top/grt.tcl,5_1_grt)
+	@cat $(TOP_DIR)/reports/5_1_grt.txt
+
+# detailed route and fill
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	  TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' STAGE=5_route \
-	  $(OPENROAD_RUN) flow/top/route.tcl,5_route)
+	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' STAGE=5_route $(OPENROAD_RUN) flow/top/route.tcl,5_route)
 	@cat $(TOP_DIR)/reports/5_route.txt
 
 # final database, netlist and parasitics, then the GDS streamed by KLayout from

@@ -6,7 +6,7 @@ free_scan_enable
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# port buffers, the outputs' to join the south strip below
+# port buffers; the lanes' eth ports' buffers join the south strip below
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
 # The global placer counts the notch's empty sites against every region's free area, so
@@ -35,7 +35,7 @@ global_placement -timing_driven -density $::env(TOP_DENSITY) -pad_left 1 -pad_ri
 
 set south_strip {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^eth\d+_t(data|keep|user|last|valid)} [$bterm getName]]} {
+  if {[regexp {^eth\d+_t(data|keep|user|last|valid|ready)} [$bterm getName]]} {
     foreach iterm [[$bterm getNet] getITerms] {
       lappend south_strip [[$iterm getInst] getName]
     }

@@ -58,3 +58,11 @@ proc free_scan_enable_after_tree {} {
   # cycle the tree to 14,000 pins would only cost buffers on a held pin.
   set_false_path -setup -from [get_ports scan_en]
 }
+
+# The hold buffers' own cells. The platform's delay cells (HB1xp67 to
+# HB4xp67, low and regular threshold) fall under the *xp* rule of the cell list, which keeps the weak
+# cells out of logic; hold repair takes them, since one gives the delay of
+# several BUFx2 (the first tree's repair ran out at 7,037 BUFx2, RSZ-0060).
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+}

@@ -1,0 +1,50 @@
+set ::env(STAGE_INPUT) 5_cts.odb
+set ::clock_tree_built 1
+source flow/top/load.tcl
+source flow/top/tree.tcl
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
+set_wire_rc -clock -layer M5
+
+# scan_en is freed for the hold repair of the shift paths, as in the tree stage
+free_scan_enable_after_tree
+
+# The top routes on M7 and below and crosses the lanes on M6 and M7, whose
+# abstracts block M1 to M5. M8 and M9 carry power alone.
+set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $top_dir/reports/5_route_congestion.rpt -congestion_iterations 30 -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {400 200}
+global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
+free_hold_cells
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+  puts "WARNING: hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement -max_displacement {400 200}
+global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_congestion_timing.rpt
+check_placement -verbose
+
+global_connect
+check_all_placed
+check_supplies
+check_lanes
+write_db $top_dir/5_1_grt.odb
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+stage_report $top_dir/5_1_grt.odb 10
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $top_dir/reports/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -scenes ff -format full_clock_expanded -digits 1 \
+  > $top_dir/reports/5_1_grt_hold.txt
