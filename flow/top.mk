@@ -66,6 +66,13 @@ $(TOP_LANE_LEF): FORCE
 	@python3 flow/top/lane_view.py --rtl rtl/lane/hte_lane.sv --lane build/hte_lane --out $(dir $@) \
 	  > $(TOP_A0_DIR)/logs/lane_view.log 2>&1 || { tail -20 $(TOP_A0_DIR)/logs/lane_view.log; exit 1; }
 	@tail -1 $(TOP_A0_DIR)/logs/lane_view.log
+	@cd $(dir $@) && sha256sum $(notdir $@) $$(ls hte_lane_*.lib 2>/dev/null) > views.new \
+	  && { cmp -s views.new views.sha || mv views.new views.sha; }; rm -f views.new
+
+# The views present, by content: a first run has no Liberty copy when make reads
+# its prerequisites, so the floorplan's stamp lists this digest, not the files.
+TOP_LANE_VIEWS := $(TOP_A0_DIR)/lane/views.sha
+$(TOP_LANE_VIEWS): $(TOP_LANE_LEF) ;
 
 TOP_DENSITY := 0.60
 TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LEFS='$(TOP_LEFS)' \
@@ -78,7 +85,7 @@ TOP_BACK_ENV = $(TOP_ENV) TOP_LIBS_FF='$(TOP_LIBS_FF)' TOP_LANE_LIB_FF='$(TOP_LA
 top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
 # floorplan: outline, lanes, guides, pins and taps, then the scan flops
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_LANE_LEF) $(wildcard $(TOP_LANE_LIB)) $(TOP_PINS) $(TOP_SDC) \
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_LANE_VIEWS) $(TOP_PINS) $(TOP_SDC) \
     flow/top/floorplan.py flow/top/geometry.py flow/top/scan_swap.py flow/top/load.tcl flow/top/report.tcl \
     flow/top/floorplan.tcl FORCE
 	$(call stamp,$(REV) $(TOP_STRIP_SHARE))
@@ -240,3 +247,26 @@ top-ir: $(TOP_DIR)/6_final.odb flow/top/power.tcl flow/top/power_sources.py
 	  TOP_LANE_LIB_TT=$(LANE_DIR)/abstract/hte_lane_TT.lib LANE_REPORT=$(TOP_LANE_REPORT) \
 	  $(OPENROAD_RUN) flow/top/power.tcl,ir)
 	@grep -h "drop\|FAIL" $(TOP_DIR)/logs/ir.log | tail -4
+
+# A global-route probe on a stage's database, to judge a placement or the
+# layers' adjustment before the route stage. It writes no database.
+PROBE_INPUT ?= 4_place.odb
+PROBE_ADJUSTMENT ?= $(TOP_ROUTE_ADJUSTMENT)
+PROBE_ROUNDS ?= 5
+PROBE_NAME ?= probe
+
+.PHONY: top-grt-probe
+top-grt-probe:
+	@mkdir -p $(TOP_DIR)/probes
+	@$(TOP_ENV) TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) PROBE_INPUT=$(PROBE_INPUT) \
+	  PROBE_ADJUSTMENT='$(PROBE_ADJUSTMENT)' PROBE_ROUNDS=$(PROBE_ROUNDS) PROBE_REPORT=$(TOP_DIR)/probes/$(PROBE_NAME).rpt \
+	  $(OPENROAD_RUN) flow/top/grt_probe.tcl > $(TOP_DIR)/probes/$(PROBE_NAME).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/probes/$(PROBE_NAME).log; exit 1; }
+	@grep -A12 "Final congestion report" $(TOP_DIR)/probes/$(PROBE_NAME).log | tail -12
+
+# A script of one's own on a stage's database, with both corners loaded:
+# make top-query QUERY=script.tcl QUERY_INPUT=5_cts.odb
+QUERY_INPUT ?= 5_cts.odb
+.PHONY: top-query
+top-query:
+	@$(TOP_BACK_ENV) STAGE_INPUT=$(QUERY_INPUT) $(OPENROAD_RUN) $(QUERY)

@@ -53,18 +53,66 @@ for inst in block.getInsts():
         flops[clock].append(inst)
 
 
+def snake_key(x, y):
+    stripe = x // STRIPE
+    return (stripe, y if stripe % 2 == 0 else -y, x)
+
+
 def snake(insts):
     """Order by location: stripes of STRIPE across x, up one stripe and down the next."""
-    def key(inst):
-        x, y = inst.getLocation()
-        stripe = x // STRIPE
-        return (stripe, y if stripe % 2 == 0 else -y, x)
-    return sorted(insts, key=key)
+    return sorted(insts, key=lambda inst: snake_key(*inst.getLocation()))
+
+
+# The clock tree gives each lane's section of the band a branch of its own
+# (nearest lane clock pin in x) and the leg one more, and the tree builder
+# grows each clock gate's net apart from its branch. Chain neighbours in two
+# such groups see the groups' skew as a hold miss in shift mode (the first
+# tree: -55.7 ps at FF after 7,037 hold buffers, most on scan inputs), so the
+# chain visits each group whole, in the groups' order along the snake, and
+# snakes within it.
+lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+               key=lambda inst: inst.getBBox().xMin())
+lane_x = []
+for lane in lanes:
+    box = lane.findITerm("clk").getBBox()
+    lane_x.append((box.xMin() + box.xMax()) // 2)
+die = block.getDieArea()
+leg = None
+for point in block.getDieAreaPolygon().getPoints():
+    if point.getX() not in (die.xMin(), die.xMax()) and point.getY() not in (die.yMin(), die.yMax()):
+        leg = (point.getX(), point.getY())
+
+
+def clock_group(inst):
+    net = inst.findITerm("CLK").getNet()
+    source = driver(net)
+    gate = source.getInst().getName() if source and source.getInst().getMaster().getName().startswith("ICG") else ""
+    x, y = inst.getLocation()
+    if leg and y >= leg[1] and x < leg[0]:
+        branch = "leg"
+    elif lane_x:
+        branch = min(range(len(lane_x)), key=lambda index: abs(x - lane_x[index]))
+    else:
+        branch = 0
+    return (str(branch), gate)
+
+
+def grouped(insts):
+    groups = defaultdict(list)
+    for inst in insts:
+        groups[clock_group(inst)].append(inst)
+    def centre(members):
+        xs = sorted(inst.getLocation()[0] for inst in members)
+        ys = sorted(inst.getLocation()[1] for inst in members)
+        return snake_key(xs[len(xs) // 2], ys[len(ys) // 2])
+    order = sorted(groups.values(), key=centre)
+    return [inst for members in order for inst in snake(members)], len(groups)
 
 
 lines = []
 for clock, chains in CHAINS.items():
-    ordered = snake(flops[clock])
+    ordered, group_count = grouped(flops[clock])
+    print(f"clock {clock}: {len(ordered)} flops in {group_count} clock groups")
     size = -(-len(ordered) // len(chains))
     for number, chain in enumerate(chains):
         members = ordered[number * size:(number + 1) * size]
