@@ -66,8 +66,8 @@ $(TOP_LANE_LEF): FORCE
 	@python3 flow/top/lane_view.py --rtl rtl/lane/hte_lane.sv --lane build/hte_lane --out $(dir $@) \
 	  > $(TOP_A0_DIR)/logs/lane_view.log 2>&1 || { tail -20 $(TOP_A0_DIR)/logs/lane_view.log; exit 1; }
 	@tail -1 $(TOP_A0_DIR)/logs/lane_view.log
-	@cd $(dir $@) && sha256sum $(notdir $@) $$(ls hte_lane_*.lib 2>/dev/null) > views.new \
-	  && { cmp -s views.new views.sha || mv views.new views.sha; }; rm -f views.new
+	@cd $(dir $@) && new=views.new.$$$$ && sha256sum $(notdir $@) $$(ls hte_lane_*.lib 2>/dev/null) > $$new \
+	  && { cmp -s $$new views.sha || mv $$new views.sha; }; rm -f $$new
 
 # The views present, by content: a first run has no Liberty copy when make reads
 # its prerequisites, so the floorplan's stamp lists this digest, not the files.
@@ -153,7 +153,7 @@ top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -3
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
-top-grt: $(TOP_DIR)/5_1_grt.odb
+top-grt: $(TOP_DIR)/5_2_repair.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.gds
 
@@ -175,8 +175,12 @@ top-clean:
 # global route, repair on its parasitics, detailed route and fill
 TOP_ROUTE_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
-# the router's capacity taken off each layer range, in pairs of range and share
-TOP_ROUTE_ADJUSTMENT := M2-M7 0.25
+# The router's capacity taken off each layer range, in pairs of range and share.
+# Probes of A0 after the tree (make top-grt-probe): 0.25 left 1,357 overflows
+# after 3 rounds, and a route stage at 0.25 was still in its rounds after 21;
+# 0.25 on M2 and M3 with 0.15 above left 108 after 10; 0.15 throughout left
+# none after 7, at 12.7% of the tracks in use.
+TOP_ROUTE_ADJUSTMENT := M2-M7 0.15
 TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # global route with repair on its parasitics, judged before detailed route
@@ -189,8 +193,18 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' STAGE=5_1_grt $(OPENROAD_RUN) flow/top/grt.tcl,5_1_grt)
 	@cat $(TOP_DIR)/reports/5_1_grt.txt
 
+# a second setup round that keeps the hold buffers, on the global route
+$(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+
+$(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
+	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' STAGE=5_2_repair $(OPENROAD_RUN) flow/top/grt_repair.tcl,5_2_repair)
+	@cat $(TOP_DIR)/reports/5_2_repair.txt
+
 # detailed route and fill
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp

@@ -1,4 +1,4 @@
-set ::env(STAGE_INPUT) 5_1_grt.odb
+set ::env(STAGE_INPUT) 5_2_repair.odb
 set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/tree.tcl
