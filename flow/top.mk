@@ -181,6 +181,12 @@ TOP_CLOCK_LAYERS := M4-M7
 # 0.25 on M2 and M3 with 0.15 above left 108 after 10; 0.15 throughout left
 # none after 7, at 12.7% of the tracks in use.
 TOP_ROUTE_ADJUSTMENT := M2-M7 0.15
+# B0's band is 15.66 um shallower: its route stage at 0.15 ended with 487
+# overflows after 30 rounds, 382 of them on M6. A probe with M6 and M7 at 0
+# (their straps are already blockages to the router) left none after 15.
+ifeq ($(REV),B0)
+TOP_ROUTE_ADJUSTMENT := M2-M5 0.15 M6-M7 0
+endif
 TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # global route with repair on its parasitics, judged before detailed route

@@ -49,3 +49,24 @@ vertical layers are barely used (M5 4.7%, M7 0.5%). A route stage at 0.25
 was still in its overflow rounds after 21 of 30 (about 3 minutes a round by
 then) and was stopped. The route stage now takes 0.15 on M2 to M7; A0's
 global route at 0.15 ended with no overflow after 11 rounds.
+
+B0, whose band is 54.54 um against A0's 70.2 um, ended its route stage at
+0.15 with 487 overflows after 30 rounds (M6 382, M4 71, M2 17). Probes on
+B0 after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - Rounds
+     - Overflow
+   * - 0.05 on M2 to M7
+     - 15
+     - 257 (M4 59, M6 197)
+   * - 0.15 on M2 to M5, 0 on M6 and M7
+     - 15
+     - 0
+
+M6 and M7 carry the grid's straps, which the router already counts as
+blockages (30% and 32% of their tracks), so B0's route stage takes 0 on
+them and 0.15 below.
