@@ -188,3 +188,53 @@ has its record beside this table.
      - not run
      - 181,961
      - top_route_1
+   * - hte_lane (rebuilt)
+     - ``hte_lane``
+     - SIGNOFF PASS
+     - +9.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 13,317
+     - lane_signoff_4
+   * - top CTS, A0, chains by clock group
+     - ``hte``
+     - clock tree, repaired
+     - -48.3
+     - -911.0
+     - -5.3
+     - not run
+     - not run
+     - 193,685
+     - top_cts_3
+   * - top CTS, B0, chains by clock group
+     - ``hte_b0``
+     - clock tree, repaired
+     - -51.8
+     - -773.0
+     - -6.9
+     - not run
+     - not run
+     - 181,961
+     - top_cts_3
+   * - global route probes, A0 and B0, layer adjustment
+     - ``hte``, ``hte_b0``
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,357 at 0.25 to 0 at 0.15 (A0)
+     - not run
+     - 193,685
+     - top_route_2
+   * - A0 route
+     - ``hte``
+     - global route, repaired; detailed route not ended
+     - -136.5
+     - -2,692.3
+     - -2.1
+     - 0
+     - 3 to 9 (router, not ended)
+     - 193,685
+     - top_route_3

@@ -1,5 +1,5 @@
 Top clock tree with chains stitched by clock group
-=================================================
+==================================================
 
 Both revisions were rebuilt from synthesis (RTL of commit 90fc9a6) on the
 lane of run hte_lane (SIGNOFF PASS, the lane's views written one corner a

@@ -1,5 +1,5 @@
 Top global route: the layers' adjustment
-=======================================
+========================================
 
 Probes with ``make top-grt-probe`` (``flow/top/grt_probe.tcl``: the route
 stage's layers, M2 to M7 for signals and M4 to M7 for the clock, with

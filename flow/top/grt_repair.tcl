@@ -11,12 +11,12 @@ foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# A second setup round on the global route, after hold repair. The hold
-# buffers that the global-route stage put on the bridge's command bus, for
-# the register stages next to it, sit in front of the far stages as well
-# (A0: bridge to register stage 7 from -77.8 ps after the setup round to
-# -199.9 ps after the hold round). This round keeps every buffer, so the
-# hold repair stands, and may split loads and buffer the far branches.
+# A second setup round on the global route. The first round's figure is
+# read before the incremental route of its new and resized cells: in A0 the
+# bridge's command bus to register stage 7 stood at -77.8 ps at the end of
+# that round and at -199.9 ps once the cells were routed (the hold round
+# after it added 2 buffers). This round keeps every buffer, so the hold
+# repair stands, and may split loads and buffer the far branches again.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 free_hold_cells
