@@ -210,12 +210,13 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	@cat $(TOP_DIR)/reports/5_2_repair.txt
 
 # detailed route and fill
+TOP_DROUTE_END_ITER := 20
 $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
-	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS))
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_DROUTE_END_ITER))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' STAGE=5_route $(OPENROAD_RUN) flow/top/route.tcl,5_route)
+	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) STAGE=5_route $(OPENROAD_RUN) flow/top/route.tcl,5_route)
 	@cat $(TOP_DIR)/reports/5_route.txt
 
 # final database, netlist and parasitics, then the GDS streamed by KLayout from

@@ -11,7 +11,10 @@ set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYE
 check_antennas -report_file $top_dir/reports/5_route_antennas.txt
 
 # detailed route
-detailed_route -output_drc $top_dir/reports/5_route_drc.rpt -verbose 1
+# The iterations end at TOP_DROUTE_END_ITER: A0's first route had 3 to 9
+# violations from its 13th iteration on, and after its 57th the router's
+# guide-tile repair ran for over half an hour on one worker.
+detailed_route -output_drc $top_dir/reports/5_route_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_DROUTE_END_ITER)
 write_db $top_dir/5_2_droute.odb
 # Violations left by the router are counted here and judged by the sign-off's
 # routing check, so that a full pass still reaches GDS.

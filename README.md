@@ -16,9 +16,10 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 The design is **not signed off**. The lane partition `hte_lane` is signed
 off (SIGNOFF PASS, run hte_lane-3 in runs/, and again as run hte_lane after a
 rebuild from the committed files). The top has its own clock trunk and goes
-through global routing (`make top-grt`, no overflow in A0 and B0), detailed
-routing and GDS with `make top-final`; no sign-off run of the top exists yet,
-and its open items are listed in `signoff/pending` with their figures.
+through global routing (`make top-grt`, no overflow in A0 and B0); detailed
+routing and GDS (`make top-final`) have not finished a run yet, so no sign-off
+run of the top exists, and its open items are listed in `signoff/pending`
+with their figures.
 
 The RTL is frozen at commit 90fc9a6. Later RTL changes need a reason from a
 report, a review finding or a failing test, and are recorded in runs/.
