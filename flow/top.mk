@@ -151,9 +151,10 @@ TOP_HOLD_MARGIN_PS := 10
 TOP_HOLD_BUFFER_PERCENT := 20
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-droute top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
 top-grt: $(TOP_DIR)/5_2_repair.odb
+top-droute: $(TOP_DIR)/5_3_droute.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.gds
 
@@ -209,14 +210,22 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' STAGE=5_2_repair $(OPENROAD_RUN) flow/top/grt_repair.tcl,5_2_repair)
 	@cat $(TOP_DIR)/reports/5_2_repair.txt
 
-# detailed route and fill
-TOP_DROUTE_END_ITER := 20
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
-	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_DROUTE_END_ITER))
+# detailed route: to the router's own last iteration unless an earlier one is named
+TOP_DROUTE_END_ITER :=
+$(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/droute.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) end_iter=$(TOP_DROUTE_END_ITER))
+
+$(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
+	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  TOP_DROUTE_END_ITER='$(TOP_DROUTE_END_ITER)' STAGE=5_3_droute $(OPENROAD_RUN) flow/top/droute.tcl,5_3_droute)
+	@cat $(TOP_DIR)/reports/5_route_violations.txt
+
+# fill
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_FILL_CELLS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
-	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) STAGE=5_route $(OPENROAD_RUN) flow/top/route.tcl,5_route)
+	@$(call top_back_run,TOP_FILL_CELLS='$(TOP_FILL_CELLS)' STAGE=5_route $(OPENROAD_RUN) flow/top/route.tcl,5_route)
 	@cat $(TOP_DIR)/reports/5_route.txt
 
 # final database, netlist and parasitics, then the GDS streamed by KLayout from
