@@ -41,6 +41,31 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 1800 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
+# clk: the register bus between the bridge in the leg and the register stages
+# above the lanes, up to about 800 um apart
+
+# The bridge loads its command words (write, address, data) two cycles before
+# a lane's request leaves it (states SETTLE and DECODE), and a lane takes the
+# words from its stage only with that request, a cycle after the stage took
+# it, so the words have two cycles to reach the stages. The assertion
+# command_words_settled in the top checks this in every bench run.
+set command_words [get_cells {u_bridge_core/lane_write* u_bridge_core/lane_address* u_bridge_core/lane_data*}]
+set stage_words [get_cells {register_bus*.u_stage/lane_write* register_bus*.u_stage/lane_address*}]
+set_multicycle_path -setup 2 -from $command_words -to $stage_words
+# the hold check stays at the edge that launches the words
+set_multicycle_path -hold 1 -from $command_words -to $stage_words
+
+# A stage holds its read data from its acknowledge on, and the bridge takes
+# the answer of the lane in hand a cycle after it sees the acknowledge (state
+# COLLECT), selected by the lane target that it set at DECODE, so both have
+# two cycles to reach the response register. The assertion
+# lane_answer_settled in the bridge checks this in every bench run.
+set answer_words [get_cells {register_bus*.u_stage/read_data* u_bridge_core/lane_target*}]
+set response_words [get_cells {u_bridge_core/response_data*}]
+set_multicycle_path -setup 2 -from $answer_words -to $response_words
+# the hold check stays at the edge that launches the words
+set_multicycle_path -hold 1 -from $answer_words -to $response_words
+
 # crossings between clk and reg_clk
 
 # The request reaches clk through a two-flop synchroniser, and the command

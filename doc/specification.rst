@@ -561,11 +561,27 @@ refused access itself (see the Interface document, sections Address map and
 Reset), and the access reaches no lane.
 
 The bridge drives one command bus (``reg_we``, ``reg_addr``, ``reg_wdata``)
-common to all lanes, with one ``reg_req`` for each lane. Only one access is in
-flight at a time, so the responses of the lanes are merged into one bus after
-each lane's ``reg_rdata`` is gated by its ``reg_ack``. Both buses are
-registered in the band above each lane, like the frame buses, so that no wire
-spans more than about 350 um in a cycle.
+common to all lanes, with one ``reg_req`` for each lane. Both buses are
+registered in the band above each lane, like the frame buses. The stage over
+the farthest lane is about 800 um from the bridge, so the command words and
+the answer each take two cycles to cross, and the bridge's states allow for
+it:
+
+- The bridge loads the command words on accepting an access (IDLE), decodes
+  it (SETTLE, DECODE) and only then raises the lane's ``reg_req``. The stage
+  takes the request a cycle later, and the lane takes the words from the
+  stage only with the request, so the words have been on the bus for two
+  cycles when they are used.
+- A stage holds its lane's ``reg_rdata`` from the lane's ``reg_ack`` on. Only
+  one access is in flight at a time. The bridge, on seeing the acknowledge of
+  the lane in hand (LANE), waits a cycle (COLLECT) and then loads the answer,
+  selected by the lane target that it set at DECODE, and replies (REPLY).
+
+Both are multicycle paths of two cycles in the functional constraints. The
+assertions ``command_words_settled`` (top) and ``lane_answer_settled``
+(bridge) check in every bench run that the words did not change in the cycle
+before they are taken, and each has been seen to fail on a design that breaks
+it (``make check-faults``).
 
 Floorplan
 ---------

@@ -24,7 +24,7 @@ CHECKS_ENV = PYTHONPATH=scripts CHECKS_THREADS=$(CHECKS_THREADS) OPENROAD='$(OPE
 # openroad's own lines are dropped, and the check's exit code kept
 checks_odb = $(CHECKS_ODB) $(1) 2>&1 | grep -v '^\[INFO'
 
-CHECKS := check-scan-lane check-scan-top check-four-state check-slvt check-utilisation \
+CHECKS := check-scan-lane check-scan-top check-four-state check-register-bus check-slvt check-utilisation \
   check-channels check-cells check-flat-timing
 
 .PHONY: checks check-faults check-netlists check-netlist-lane check-netlist-top check-scan-top-flat $(CHECKS)
@@ -73,6 +73,23 @@ check-scan-top-flat:
 check-four-state:
 	python3 scripts/four_state_check.py --rtl rtl --work $(CHECKS_DIR)/four_state
 
+# The bench's register run with the design's assertions on, among them the
+# one that the register bus's multicycle path rests on (command_words_settled
+# in the top). RTL from CHECKS_RTL, so that a fault can give a patched copy.
+CHECKS_RTL ?= rtl
+check_bench_rtl = $(sort $(wildcard $(1)/common/*.sv) $(wildcard $(1)/lane/*.sv) $(wildcard $(1)/top/*.sv))
+check-register-bus:
+	@mkdir -p $(CHECKS_DIR)/register_bus
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --Mdir $(CHECKS_DIR)/register_bus/obj --top-module hte_tb -o bench -j $(THREADS) \
+	  tests/register_bus/icg_model.sv tb/models/fakeram_256x64.sv $(call check_bench_rtl,$(CHECKS_RTL)) tb/hte_tb.sv \
+	  > $(CHECKS_DIR)/register_bus/build.log 2>&1 || { tail -5 $(CHECKS_DIR)/register_bus/build.log; echo "register bus: FAIL"; exit 1; }
+	@$(CHECKS_DIR)/register_bus/obj/bench +test=registers +period_ns=0.833 > $(CHECKS_DIR)/register_bus/run.log 2>&1; \
+	  status=$$?; grep -m3 -i 'assert\|error' $(CHECKS_DIR)/register_bus/run.log; \
+	  if test $$status -eq 0 && grep -q '^BENCH PASS$$' $(CHECKS_DIR)/register_bus/run.log \
+	    && ! grep -q -i 'BENCH FAIL\|assertion failed\|%Error' $(CHECKS_DIR)/register_bus/run.log; then echo "register bus: PASS"; \
+	  else echo "register bus: FAIL"; exit 1; fi
+
 check-slvt:
 	@$(call checks_odb,scripts/check_slvt.py hte_lane=$(CHECKS_LANE_DB) hte=$(CHECKS_TOP_DB))
 
@@ -98,7 +115,7 @@ check-flat-timing:
 # Each check once more on a bad input planted under build/checks/faults, where
 # it must fail. The input is written afresh on every run.
 CHECKS_FAULTS := $(CHECKS_DIR)/faults
-CHECKS_FAULT_CASES := fault-scan fault-four-state fault-slvt fault-utilisation fault-channels fault-cells fault-flat-timing
+CHECKS_FAULT_CASES := fault-scan fault-four-state fault-register-bus-command fault-register-bus-answer fault-slvt fault-utilisation fault-channels fault-cells fault-flat-timing
 
 .PHONY: $(CHECKS_FAULT_CASES)
 
@@ -124,6 +141,13 @@ fault-four-state:
 	rm -rf $(CHECKS_FAULTS)/rtl && cp -r rtl $(CHECKS_FAULTS)/rtl
 	patch -s -p1 -d $(CHECKS_FAULTS) < tests/four_state/no_count_reset.patch
 	python3 scripts/four_state_check.py --rtl $(CHECKS_FAULTS)/rtl --work $(CHECKS_FAULTS)/four_state
+
+# each of the register bus's assertions, on a design that breaks it
+fault-register-bus-command fault-register-bus-answer: fault-register-bus-%:
+	rm -rf $(CHECKS_FAULTS)/bus_$* && mkdir -p $(CHECKS_FAULTS)/bus_$* && cp -r rtl $(CHECKS_FAULTS)/bus_$*/rtl
+	patch -s -p1 -d $(CHECKS_FAULTS)/bus_$* < tests/register_bus/$(if $(filter command,$*),early_request,unheld_read_data).patch
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-register-bus CHECKS_RTL=$(CHECKS_FAULTS)/bus_$*/rtl \
+	  CHECKS_DIR=$(CHECKS_FAULTS)/bus_$*
 
 fault-slvt: check-netlist-lane
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECKS_LANE_NETLIST) > $(CHECKS_FAULTS)/hte_lane_slvt.v

@@ -95,3 +95,15 @@ build = "sed -i -E 's/^(create_clock -name clk -period) 833 /\\1 500 /' constrai
 command = "make check-flat-timing"
 says = "flat timing: FAIL"
 needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]
+
+[[fault]]
+name = "command_words_one_cycle"
+patch = "tests/register_bus/early_request.patch"
+command = "make check-register-bus"
+says = "command_words_settled"
+
+[[fault]]
+name = "read_data_not_held"
+patch = "tests/register_bus/unheld_read_data.patch"
+command = "make check-register-bus"
+says = "lane_answer_settled"

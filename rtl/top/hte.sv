@@ -438,6 +438,37 @@ module hte (
     );
   end
 
+  // The bridge's command words reach the register stages over two cycles, a
+  // multicycle path in the functional constraints. The bridge loads them two
+  // cycles before a lane's request leaves it (SETTLE, DECODE), and a lane
+  // takes them from its stage only with that request a cycle later, so at an
+  // edge at which a request leaves, the words are those of the two cycles
+  // before. Simulation checks it here; synthesis drops the check, and with
+  // it the history registers, which drive nothing.
+  logic [74:0] command_words;
+  logic [74:0] command_words_1;
+  logic [74:0] command_words_2;
+
+  assign command_words = {lane_write, lane_address, lane_write_data};
+
+  always_ff @(posedge clk) begin
+    command_words_1 <= command_words;
+    command_words_2 <= command_words_1;
+  end
+
+  // The check waits for the first reset, since a simulation may start from
+  // any state. Synthesis drops the flag with the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  command_words_settled: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(|lane_request) || (command_words == command_words_1 && command_words_1 == command_words_2));
+
   // lanes
   hte_lane u_lane0 (
     .clk        (clk),

@@ -44,6 +44,7 @@ module hte_bridge_core #(
     SETTLE,
     DECODE,
     LANE,
+    COLLECT,
     REPLY
   } state_t;
 
@@ -113,7 +114,11 @@ module hte_bridge_core #(
   assign lane_address = command_address[9:0];
   assign lane_data    = command_data;
 
-  // answer of the lane in hand
+  // Answer of the lane in hand. The register stages hold their read data
+  // from their acknowledge on, and the answer is taken a cycle after the
+  // acknowledge is seen (COLLECT), so that the stages' words and the lane
+  // target, set at DECODE, have two cycles to cross the band: a multicycle
+  // path in the functional constraints.
   logic [7:0]  lane_target;
   logic [63:0] lane_answer;
 
@@ -123,6 +128,30 @@ module hte_bridge_core #(
       lane_answer = lane_answer | ({64{lane_target[l]}} & lane_read_data[l]);
     end
   end
+
+  // At the edge that takes the answer, its inputs are those of the cycle
+  // before. Simulation checks it here; synthesis drops the check, and with
+  // it the history registers, which drive nothing.
+  logic [7:0]       lane_target_1;
+  logic [7:0][63:0] lane_read_data_1;
+
+  always_ff @(posedge clk) begin
+    lane_target_1    <= lane_target;
+    lane_read_data_1 <= lane_read_data;
+  end
+
+  // The check waits for the first reset, since a simulation may start from
+  // any state. Synthesis drops the flag with the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lane_answer_settled: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+    !(state == COLLECT) || (lane_target == lane_target_1 && lane_read_data == lane_read_data_1));
 
   // next state and response
   state_t      state_next;
@@ -196,10 +225,13 @@ module hte_bridge_core #(
         end
         LANE: begin
           if (|(lane_ack & lane_target)) begin
-            state_next         = REPLY;
-            response_load      = 1'b1;
-            response_data_next = lane_answer;
+            state_next = COLLECT;
           end
+        end
+        COLLECT: begin
+          state_next         = REPLY;
+          response_load      = 1'b1;
+          response_data_next = lane_answer;
         end
         default: begin
           if (~request_seen) begin

@@ -49,8 +49,13 @@ module hte_register_stage (
     end
   end
 
+  // The read data is held from the acknowledge until the next one, so that
+  // the bridge can take it over two cycles (a multicycle path in the
+  // functional constraints).
   always_ff @(posedge clk) begin
-    read_data <= lane_ack ? lane_read_data : '0;
+    if (lane_ack) begin
+      read_data <= lane_read_data;
+    end
   end
 
 endmodule
