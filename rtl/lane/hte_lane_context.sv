@@ -83,7 +83,17 @@ module hte_lane_context (
 
   assign clearing = !ready;
 
-  no_early_lookup: assert property (@(posedge clk) disable iff (rst) !(lookup_valid && clearing));
+  // The check waits for the first reset, since a simulation may start from
+  // any state. Synthesis drops the flag with the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_early_lookup: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(lookup_valid && clearing));
 
   // lookup timing
   always_ff @(posedge clk) begin

@@ -43,7 +43,17 @@ module hte_lane_counter_queue (
   assign empty = head == tail;
   assign full = (head[INDEX-1:0] == tail[INDEX-1:0]) && (head[INDEX] != tail[INDEX]);
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && full));
+  // The check waits for the first reset, since a simulation may start from
+  // any state. Synthesis drops the flag with the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push && full));
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
