@@ -47,6 +47,41 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset pins still enter only through their synchronisers, whose flops stay off the chains"
 
+# each lane takes rst_n at its pin into a reset synchroniser of its own,
+# which the lane's sign-off judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_lane4.rst_n", "u_lane5.rst_n", "u_lane6.rst_n", "u_lane7.rst_n"]
+reason = "each lane synchronises rst_n inside, with the synchroniser that its own sign-off judges"
+
+# the register port: the request, busy and done flags cross through two-flop
+# synchronisers, and the words they qualify are held while they cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.busy", "u_bridge_core.done", "u_bridge_front.request"]
+reason = "the register port's handshake flags, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_front.request_write", "u_bridge_front.request_address", "u_bridge_front.request_data"]
+to = ["u_bridge_core.lane_write", "u_bridge_core.lane_address", "u_bridge_core.lane_data", "u_bridge_core.command_address", "u_bridge_core.to_top"]
+reason = "the command words are held by the reg_clk side from before the request until the access completes, and the bridge loads them through its command gate, whose enable follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.response_data", "u_bridge_core.response_error"]
+to = ["u_bridge_front.read_data", "u_bridge_front.error"]
+reason = "the response words are loaded a clk cycle before done and held until the next access; the register side takes them with the synchronised done"
+
+# scan_out[3] ends the reg_clk chain; the functional mode does not read it
+[[crossing]]
+scheme = "static"
+from = ["u_bridge_front.request_address"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is not read in functional operation, where scan_en holds the chains still"
+
 # the project's own checks, each shown failing on a planted bad input
 [[fault]]
 name = "broken_scan_chain"
