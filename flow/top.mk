@@ -79,7 +79,7 @@ TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_L
   TOP_SDC=$(TOP_SDC) TOP_DENSITY=$(TOP_DENSITY) TOP_DONT_USE='$(TOP_DONT_USE)'
 TOP_LIBS_FF := $(call asap7_libs,FF)
 TOP_BACK_ENV = $(TOP_ENV) TOP_LIBS_FF='$(TOP_LIBS_FF)' TOP_LANE_LIB_FF='$(TOP_LANE_LIB_FF)' \
-  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_HOLD_SETUP_MARGIN_PS=$(TOP_HOLD_SETUP_MARGIN_PS) \
   TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
 # a stage's log is kept, and its tail shown when it fails
 top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
@@ -148,6 +148,11 @@ TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 40
 TOP_SETUP_MARGIN_PS := 0
 TOP_HOLD_MARGIN_PS := 10
+# Hold repair leaves paths with less setup slack than this alone. In A0's
+# first route it had put two HB4xp67 (139 and 161 ps at SS) and a fanout-8
+# BUFx2 on the wlan5_tuser inputs, on nets shared with setup-critical
+# registers, which then missed setup by up to 173.8 ps after extraction.
+TOP_HOLD_SETUP_MARGIN_PS := 60
 TOP_HOLD_BUFFER_PERCENT := 20
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
@@ -162,7 +167,7 @@ $(TOP_LANE_LIB_FF): $(TOP_LANE_LEF) ;
 
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb $(TOP_LANE_LIB_FF) flow/top/cts.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_CTS_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_STEP_PS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_SETUP_MARGIN_PS) \
-	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	@$(call top_back_run,TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
@@ -193,7 +198,7 @@ TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 # global route with repair on its parasitics, judged before detailed route
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/5_cts.odb flow/top/grt.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -203,7 +208,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 # a second setup round that keeps the hold buffers, on the global route
 $(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \

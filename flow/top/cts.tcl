@@ -315,7 +315,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 # hold buffers stop at their limit with a warning, and the stage goes on
 free_hold_cells
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {400 200}

@@ -27,7 +27,7 @@ global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_c
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 free_hold_cells
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
 global_route -start_incremental

@@ -20,7 +20,7 @@ foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 free_hold_cells
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
 global_route -start_incremental
