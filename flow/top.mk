@@ -151,8 +151,10 @@ TOP_HOLD_MARGIN_PS := 10
 # Hold repair leaves paths with less setup slack than this alone. In A0's
 # first route it had put two HB4xp67 (139 and 161 ps at SS) and a fanout-8
 # BUFx2 on the wlan5_tuser inputs, on nets shared with setup-critical
-# registers, which then missed setup by up to 173.8 ps after extraction.
-TOP_HOLD_SETUP_MARGIN_PS := 60
+# registers, which then missed setup by up to 173.8 ps after extraction. At
+# 60 ps, with the gated registers balanced, hold repair added 2 buffers and
+# left the wlan7_tuser inputs 30.7 ps short of hold after the tree.
+TOP_HOLD_SETUP_MARGIN_PS := 30
 TOP_HOLD_BUFFER_PERCENT := 20
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 

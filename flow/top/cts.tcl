@@ -227,6 +227,116 @@ proc pad {iterm x y} {
 }
 
 set pads 0
+
+# Gated registers. The tree builder takes each clock gate as a sink at the
+# depth of the registers and grows its gated net a tree of its own, so the
+# gated registers lag the ungated ones by the gate and that tree: in A0 after
+# placement the ungated registers stood at 708.1 ps at SS and the gated ones
+# at 801.2 ps. Ungated registers that are port registers then sit early
+# against the mean, and inputs into gated ones take hold buffers. Each leaf
+# net that drives only ungated registers gets pad buffers in front of its
+# driver until its registers reach the gated registers' mean, in rounds that
+# measure the pads' delay. With the lanes padded to the top's registers as
+# well, A0's setup after the tree went from -14.5 ps (TNS -142.6 ps) to
+# +0.3 ps (runs/top_tree_4.rst).
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set gated {}
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk ss]} {
+      continue
+    }
+    set time [sta::time_sta_ui [dict get $arrival clk ss]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    # walk up to the branch root, noting a clock gate on the way
+    set behind_gate 0
+    set net $leaf
+    while {1} {
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [string match clk_regs_* [$net getName]]} {
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set behind_gate 1
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$behind_gate} {
+      lappend gated $time
+    } else {
+      dict lappend leaves [$leaf getName] $time
+    }
+  }
+  return [list $gated $leaves]
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc has_gate_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_pads {}
+set leaf_steps {}
+set leaf_before {}
+foreach round {1 2 3} {
+  lassign [leaf_arrivals] gated leaves
+  set target [expr {[tcl::mathop::+ {*}$gated] / double([llength $gated])}]
+  set all_free [concat {*}[dict values $leaves]]
+  puts [format "leaf round %d: gated registers at %.1f ps, ungated at %.1f ps (%d leaf nets)" $round $target \
+    [expr {[tcl::mathop::+ {*}$all_free] / double([llength $all_free])}] [dict size $leaves]]
+  set changed 0
+  dict for {name times} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set net [$block findNet $name]
+    if {[dict exists $leaf_pads $name] && [dict get $leaf_pads $name] > 0} {
+      dict set leaf_steps $name [expr {max(5.0, ($mean - [dict get $leaf_before $name]) / [dict get $leaf_pads $name])}]
+    }
+    dict set leaf_before $name $mean
+    dict set leaf_pads $name 0
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [has_gate_load $net]} {
+      continue
+    }
+    set step [expr {[dict exists $leaf_steps $name] ? [dict get $leaf_steps $name] : $::env(TOP_PAD_STEP_PS)}]
+    set count [expr {max(0, int(($target - $mean) / $step))}]
+    dict set leaf_pads $name $count
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      pad [$driver findITerm A] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement -max_displacement {400 200}
+  estimate_parasitics -placement
+}
+
 set steps {}
 set added {}
 set before {}
@@ -240,8 +350,13 @@ foreach round {1 2 3 4 5 6} {
       dict set steps $name [expr {max(5.0, ([dict get $means $name] - [dict get $before $name]) / $count)}]
     }
   }
-  set target [expr {[tcl::mathop::+ {*}[lmap lane $lanes {dict get $means [$lane getName]}]] / [llength $lanes]}]
-  puts [format "balance round %d: lanes' registers at %.1f ps" $round $target]
+  # The target is the lanes' registers, or the top's if these stand later
+  # after the ungated leaves were brought to the gated registers; the lanes'
+  # pins are then padded too.
+  set lane_mean [expr {[tcl::mathop::+ {*}[lmap lane $lanes {dict get $means [$lane getName]}]] / [llength $lanes]}]
+  set top_mean [mean_clock_arrival clk ss]
+  set target [expr {max($lane_mean, $top_mean)}]
+  puts [format "balance round %d: lanes' registers at %.1f ps, the top's at %.1f ps" $round $lane_mean $top_mean]
   set before $means
 
   # A pad in front of a branch delays the branches below it too, so a branch
