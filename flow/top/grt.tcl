@@ -17,9 +17,12 @@ foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
 }
 global_route -congestion_report_file $top_dir/reports/5_route_congestion.rpt -congestion_iterations 30 -verbose
 
-# repair on global-route parasitics
+# Repair on global-route parasitics. The extracted nets of A0's first route
+# were much slower than this estimate: 434 pins over the 320 ps slew limit
+# at SS, up to 597 ps. Slew and capacitance are therefore repaired to 60%
+# of their limits here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_congestion_design.rpt

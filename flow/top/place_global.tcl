@@ -8,6 +8,17 @@ set block [ord::get_db_block]
 
 # port buffers; the lanes' eth ports' buffers join the south strip below
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+# buffer_ports skips inputs under case analysis, which the functional SDC
+# puts the scan inputs under; A0's first sign-off run found all 36 of them
+# driving logic with no buffer
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name [string map {[ _ ] {}} $name]_buffer
+}
 
 # The global placer counts the notch's empty sites against every region's free area, so
 # a guide much smaller than the notch gets a negative density (GPL-0302, then GPL-0304),
