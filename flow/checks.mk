@@ -13,11 +13,14 @@ CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_DIR)/reports/scan_chains.txt
 CHECKS_LANE_NETLIST := $(CHECKS_DIR)/hte_lane.v
 CHECKS_TOP_NETLIST := $(CHECKS_DIR)/hte.v
 
-# parasitics, read when present
-CHECKS_LANE_SPEF_SS ?= build/signoff/hte_lane/parasitics/slow.spef
-CHECKS_LANE_SPEF_FF ?= build/signoff/hte_lane/parasitics/fast.spef
-CHECKS_TOP_SPEF_SS ?= build/signoff/hte/parasitics/slow.spef
-CHECKS_TOP_SPEF_FF ?= build/signoff/hte/parasitics/fast.spef
+# Parasitics: the sign-off runs' extraction of each level, required once both
+# levels are routed (a missing file then fails the flat timing check), and
+# left out before.
+CHECKS_LANE_SPEF_SS ?= build/signoff/hte_lane/parasitics/SS.spef
+CHECKS_LANE_SPEF_FF ?= build/signoff/hte_lane/parasitics/FF.spef
+CHECKS_TOP_SPEF_SS ?= build/signoff/hte/parasitics/SS.spef
+CHECKS_TOP_SPEF_FF ?= build/signoff/hte/parasitics/FF.spef
+CHECKS_ROUTED := $(and $(wildcard $(CHECKS_LANE_DIR)/6_final.odb),$(wildcard $(CHECKS_TOP_DIR)/6_final.odb))
 
 CHECKS_ODB = $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -python
 CHECKS_ENV = PYTHONPATH=scripts CHECKS_THREADS=$(CHECKS_THREADS) OPENROAD='$(OPENROAD)'
@@ -108,6 +111,7 @@ check-flat-timing:
 	  --mode func=constraints/hte_func.sdc --mode shift=constraints/hte_shift.sdc \
 	  --libs-ss '$(call asap7_libs,SS) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
 	  --libs-ff '$(call asap7_libs,FF) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
+	  $(if $(CHECKS_ROUTED),--require-spef) \
 	  --spef lane:ss=$(CHECKS_LANE_SPEF_SS) --spef lane:ff=$(CHECKS_LANE_SPEF_FF) \
 	  --spef top:ss=$(CHECKS_TOP_SPEF_SS) --spef top:ff=$(CHECKS_TOP_SPEF_FF) \
 	  --threads $(CHECKS_THREADS) --work $(CHECKS_DIR)/flat_timing

@@ -17,6 +17,7 @@ parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
 parser.add_argument("--libs-ss", required=True)
 parser.add_argument("--libs-ff", required=True)
 parser.add_argument("--spef", action="append", default=[], help="LEVEL:CORNER=FILE, used when present")
+parser.add_argument("--require-spef", action="store_true", help="fail when a --spef file is missing")
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=3)
 args = parser.parse_args()
@@ -43,6 +44,8 @@ for entry in args.spef:
     key, _, path = entry.partition("=")
     if os.path.exists(path):
         spefs[key] = path
+    elif args.require_spef:
+        fail(f"no parasitics {path} for {key}")
 modes = dict(entry.split("=", 1) for entry in args.mode)
 for sdc in modes.values():
     if not os.path.exists(sdc):
