@@ -102,8 +102,13 @@ check-utilisation:
 check-channels:
 	@$(call checks_odb,scripts/check_channels.py $(CHECKS_TOP_DB) --lanes 8 --lane-db $(CHECKS_LANE_DB) --max-um 12)
 
+# LANES follows from the cells as placed (the plan's rule); the routed counts
+# are printed beside them
+CHECKS_LANE_PLACED_DB ?= $(CHECKS_LANE_DIR)/4_place.odb
+CHECKS_TOP_PLACED_DB ?= $(CHECKS_TOP_DIR)/4_place.odb
 check-cells:
-	@$(call checks_odb,scripts/check_cells.py --lane $(CHECKS_LANE_DB) --top $(CHECKS_TOP_DB) --target 233000)
+	@$(call checks_odb,scripts/check_cells.py --lane $(CHECKS_LANE_PLACED_DB) --top $(CHECKS_TOP_DB) \
+	  --top-placed $(CHECKS_TOP_PLACED_DB) --lane-final $(CHECKS_LANE_DB) --target 233000)
 
 check-flat-timing:
 	$(CHECKS_ENV) python3 scripts/flat_timing.py --top-db $(CHECKS_TOP_DB) --top-netlist $(CHECKS_TOP_NETLIST) \
@@ -171,7 +176,8 @@ fault-channels:
 fault-cells:
 	$(CHECKS_ODB) scripts/fault_database.py $(CHECKS_TOP_DB) $(CHECKS_FAULTS)/top_seven.odb --remove u_lane7 \
 	  > $(CHECKS_FAULTS)/plant_cells.log
-	@$(call checks_odb,scripts/check_cells.py --lane $(CHECKS_LANE_DB) --top $(CHECKS_FAULTS)/top_seven.odb --target 233000)
+	@$(call checks_odb,scripts/check_cells.py --lane $(CHECKS_LANE_PLACED_DB) --top $(CHECKS_FAULTS)/top_seven.odb \
+	  --top-placed $(CHECKS_TOP_PLACED_DB) --target 233000)
 
 fault-flat-timing:
 	sed -E 's/^(create_clock -name clk -period) 833 /\1 500 /' constraints/hte_func.sdc > $(CHECKS_FAULTS)/hte_func_500.sdc

@@ -5,9 +5,11 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(FLAT_TOP)
-read_sdc $::env(FLAT_SDC)
 
-# each lane copy takes the lane's own parasitics under its instance path
+# Each lane copy takes the lane's own parasitics under its instance path. The
+# parasitics come before the SDC, whose port budgets count from the mean
+# clock arrival of the built tree (at_mean_arrival): read before them, the
+# budgets counted from an ideal clock and A0's outputs missed by 939 ps.
 set extracted {}
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
@@ -19,6 +21,11 @@ if {$::env(FLAT_LANE_SPEF) ne ""} {
   }
   lappend extracted lanes
 }
+if {[llength $extracted]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+read_sdc $::env(FLAT_SDC)
 if {[llength $extracted]} {
   set_propagated_clock [all_clocks]
 }
