@@ -238,3 +238,43 @@ has its record beside this table.
      - 3 to 9 (router, not ended)
      - 193,685
      - top_route_3
+   * - A0 first routed database, sign-off
+     - ``hte``
+     - GDS, sign-off run (not signed off)
+     - -173.6
+     - -12,480
+     - -16.7
+     - 0
+     - 3 (router); sign-off DRC pass on 551 windows
+     - 193,685
+     - top_route_4
+   * - hte_lane on the RTL of ff88df9
+     - ``hte_lane``
+     - SIGNOFF PASS
+     - +27.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 13,258
+     - lane_signoff_5
+   * - A0 on the RTL of ff88df9, tree balance of gated registers (9c1f715)
+     - ``hte``
+     - global route, repaired
+     - -22.8
+     - -113.1
+     - -2.8
+     - 0
+     - not run
+     - 193,593
+     - top_tree_4
+   * - A0 on the RTL of ff88df9, scan-input buffers and slew repair (bacc2a7)
+     - ``hte``
+     - global route, repaired
+     - -23.8
+     - -195.4
+     - -32.2
+     - 0
+     - not run
+     - 193,593
+     - top_tree_4

@@ -14,38 +14,48 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
 The design is **not signed off**. The lane partition `hte_lane` is signed
-off (SIGNOFF PASS, run hte_lane-3 in runs/, and again as run hte_lane after a
-rebuild from the committed files). The top has its own clock trunk and goes
-through global routing (`make top-grt`, no overflow in A0 and B0); detailed
-routing and GDS (`make top-final`) have not finished a run yet, so no sign-off
-run of the top exists, and its open items are listed in `signoff/pending`
-with their figures.
+off on the current RTL (SIGNOFF PASS, runs/lane_signoff_5.rst, commit
+34574bc). The top `hte` has been taken once to GDS and through the sign-off
+command (A0 on the RTL of 90fc9a6, runs/top_route_4.rst): setup missed by
+173.6 ps at SS and hold by 16.7 ps at FF, with slew, scan-input buffer,
+crossing and gate-level-simulation failures, and DRC, LVS, IR, power,
+equivalence and the rest passing. The RTL changes, the constraints and the
+flow changes those findings called for are in, and the top on them has been
+built through global routing only (A0: setup -22.8 ps, hold -2.8 ps, no
+overflow; runs/top_tree_4.rst). No routed top on the current RTL exists, so
+every open item of the top is listed in `signoff/pending` with its figure.
 
-The RTL is frozen at commit 90fc9a6. Later RTL changes need a reason from a
-report, a review finding or a failing test, and are recorded in runs/.
+The RTL was frozen at commit 90fc9a6. It has changed since at commits
+4198145 (the register bus takes two cycles each way, with the assertions
+that its multicycle paths rest on) and ff88df9 (the RTL assertions wait for
+the first reset), each for a reason from a report of the first routed top
+(runs/rtl_register_bus.rst). The RTL is frozen at ff88df9: later changes
+need a reason from a report, a review finding or a failing test, and are
+recorded in runs/.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | hte_lane-3, a7faa10; hte_lane, 1918da6 |
-| core clock at SS, top | 0.833 ns | A0 setup WNS +2.4 ps placed, -48.3 ps after the clock tree, -136.5 ps on the global route (B0 -51.8 ps after the tree); not signed off | A0 route, 1918da6 (runs/top_cts_3.rst, runs/top_route_3.rst) |
-| hold at FF, top | 0 | A0 -5.3 ps, B0 -6.9 ps after the clock tree; A0 -2.1 ps on the global route | top CTS and A0 route, 1918da6 |
-| hold at FF, lane | 0 | +5.2 ps | hte_lane-3 |
-| scan shift, lane | 10 ns | setup WNS +5.36 ns | hte_lane-3 |
-| throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 240a5bf |
-| latency, no contention | 18 cycles | 17 cycles | bench run latency, 240a5bf |
-| uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 240a5bf |
-| SLVT share, each level | 32% | lane 8.7% routed, top 4.7% on the global route | hte_lane, A0 route at 1918da6 |
-| plain channels between lanes | 12 um | 10.8 um | make checks |
-| lane utilisation at placement start | 46% | 45.98% | make checks |
-| static IR drop, lane share | 1.0% | 0.21% | hte_lane-1 |
-| DRC and LVS, lane | no marker beyond a stock block's | pass | hte_lane-3 |
-| static IR drop, top share | 2.0% | 1.32% VDD, 1.31% VSS, estimated on the placed top (not a sign-off figure) | flow/top/power.tcl, 7024daf |
-| cells as placed, about 233,000 | information | 213,707: 8 x 20,215 (lane) + 51,987 (top) | lane placement; A0 placement at 1918da6 |
-| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor is unobservable) | CI bench, 90fc9a6 |
-| mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | bf38abb |
-| coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 90fc9a6 and dd0693d |
+| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +27.7 ps, routed, SIGNOFF PASS | lane sign-off 5, 34574bc (RTL of ff88df9) |
+| core clock at SS, top | 0.833 ns | current RTL: A0 -22.8 ps on the global route (flow of 9c1f715), -23.8 ps (flow of bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
+| hold at FF, top | 0 | current RTL: -2.8 ps (9c1f715), -32.2 ps (bacc2a7) on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| hold at FF, lane | 0 | +5.3 ps | lane sign-off 5 |
+| scan shift, lane | 10 ns | setup WNS +5.14 ns | lane sign-off 5 |
+| throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
+| latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
+| uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
+| SLVT share, each level | 32% | lane 7.6% routed, top 3.5% on the global route | lane sign-off 5; top flow of bacc2a7 |
+| plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
+| lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
+| static IR drop, lane share | 1.0% | 0.167% | lane sign-off 5 |
+| DRC and LVS, lane | no marker beyond a stock block's | pass | lane sign-off 5 |
+| DRC and LVS, top | no marker beyond a stock block's | pass on the first routed A0 (DRC on 551 of 2,752 windows) | runs/top_route_4.rst |
+| static IR drop, top share | 2.0% | VDD 1.50% at sign-off of the first routed A0 | runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 211,866: 8 x 19,922 (lane) + 52,490 (top); routed, first A0: 259,947 | make checks; runs/top_route_4.rst |
+| mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
+| mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | lane sign-off 5 |
+| coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.4% (lane) | CI bench, 0985a32; lane sign-off 5 |
 
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
@@ -62,24 +72,28 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   draw, seed 2), an extra context-word SRAM read (lane draw), and, in the top
   draw of the frozen RTL, bit 0 of the checksum unit's payload sum reset to 1,
   which every frame's start clears before it is read (29 of 30 caught).
-- The lane's worst setup paths run from `eth_tready` into the output
-  stage's clock-gate enables (+10.5 ps) and from the synchronised reset to
-  the gated `eth_*` outputs (+24 ps), in run hte_lane-3.
+- The lane's worst setup paths run from the synchronised reset to the
+  `eth_tuser` outputs (+31.3 ps in the flow's final report of the lane of
+  runs/lane_signoff_5.rst).
 - The transit registers of lanes 5 to 7 are placed near the hubs rather than
   over their lanes, so the wire to those lanes' input registers is long; the
   placer pulls them there because the hubs sit next to the ingress ports.
 - The `ethL_tready` inputs have 60 ps in the top between the block's budget
-  and the lane's. The port buffer now sits under its lane, and the miss
-  remains (A0 -45.2 ps after the tree, about -77 ps on the global route):
-  the 5% derates on the top's clock tree, which the reference register and
-  the lane's pin do not share, take more than the 60 ps (runs/top_cts_3.rst).
-- The bridge's command bus reaches the register stage over lane 7 in one
-  cycle across about 800 um, against the plan's 350 um a cycle (A0 -136.5 ps
-  on the global route); the fix is a further stage in the RTL
-  (runs/top_route_3.rst).
-- Hold repair puts its buffers on the `wlanP_tuser` inputs ahead of the
-  ingress registers, which then miss setup (A0 -133.6 ps on the global
-  route).
+  and the lane's, which the 5% derates on the top's clock tree, not shared by
+  the reference register and the lane's pin, overrun. With the faster lane of
+  the current RTL they are the top's worst setup paths on the global route
+  (-22.8 ps, runs/top_tree_4.rst).
+- The global route's parasitic estimate is well below the extraction in the
+  top: on A0's first route the clock tree went from 774.5 ps to 903.5 ps, setup
+  from -136.5 to -173.8 ps and 434 pins over the slew limit
+  (runs/top_route_4.rst). Slew is now repaired to 60% of the limit on the
+  global route; how much slack the routed top loses is not known yet.
+- The register bus's two-cycle paths rest on two assertions that every bench
+  run checks (`command_words_settled`, `lane_answer_settled`); no formal
+  proof was run.
+- In the flat timing of A0's first route, hold at FF inside the lanes from
+  the `ethL_tready` inputs is 12 ps worse than the lane's view gives at the
+  top (-28.9 against -16.7 ps).
 - The drop solver draws each lane's current at the middle of its M5 supply
   pins, so the M6 pair that the grid runs across the lanes' middle serves the
   model more than the silicon.
