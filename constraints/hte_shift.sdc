@@ -48,13 +48,18 @@ set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-# Each copy of scan_en is timed against its own clock's registers: the
-# reg_clk copy, launched at reg_clk's mean arrival, put clk's registers 705 ps
-# short of hold at SS in A0's first sign-off run, and the tester drives the
-# pin for both clocks at once.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-# and the clk copy says nothing of reg_clk's registers
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Each copy of scan_en is timed for hold against its own clock's registers
+# only: the reg_clk copy, launched at reg_clk's mean arrival, put clk's
+# registers 705 ps short of hold at SS in A0's first sign-off run, and the
+# tester drives the pin for both clocks at once. Across the clocks the pin
+# keeps a bound of one tester period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# no hold check from the reg_clk copy to clk's registers
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# the same bound from the clk copy to reg_clk's registers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# and no hold check there either
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # crossings between clk and reg_clk
 
