@@ -954,6 +954,8 @@ contention.
 Results
 ~~~~~~~
 
+Runs are named by their record in the project's run table.
+
 .. list-table::
    :header-rows: 1
 
@@ -963,40 +965,46 @@ Results
      - Run
    * - ``hte_lane``
      - setup WNS, ``func`` at SS
-     - +9.2 ps
-     - hte_lane-1
+     - +27.7 ps
+     - lane_signoff_5 (SIGNOFF PASS)
    * - ``hte_lane``
      - hold, ``func`` at FF
-     - +5.2 ps
-     - hte_lane-1
+     - +5.3 ps
+     - lane_signoff_5
    * - ``hte_lane``
      - setup WNS, ``shift``
-     - +5.36 ns
-     - hte_lane-1
+     - +5.14 ns
+     - lane_signoff_5
    * - ``hte_lane``
      - static IR drop
-     - 0.21% (1.5 mV at 25.4 mW)
-     - hte_lane-1
+     - 0.167% (1.17 mV at 25.8 mW)
+     - lane_signoff_5
    * - ``hte_lane``
      - DRC and LVS
      - pass
-     - hte_lane-1
+     - lane_signoff_5
    * - ``hte``
-     - placed setup WNS at SS, lanes by their views
-     - +0.3 ps
-     - top placement at commit 90fc9a6
-   * - ``hte_b0``
-     - placed setup WNS at SS, lanes by their views
-     - +0.5 ps
-     - top placement at commit 90fc9a6
+     - setup WNS at SS and hold at FF on the global route
+     - -22.8 ps and -2.8 ps (flow of 9c1f715); -23.8 ps and -32.2 ps (flow
+       of bacc2a7)
+     - top_tree_4
    * - ``hte``
-     - setup WNS at SS and hold at FF after the clock tree
-     - -45.2 ps and -55.7 ps
-     - top CTS, flow of commit d7a53b5
-   * - ``hte_b0``
-     - setup WNS at SS and hold at FF after the clock tree
-     - -51.8 ps and -147.0 ps
-     - top CTS, flow of commit d7a53b5
+     - setup WNS at SS and hold at FF at sign-off, first routed A0 (RTL of
+       90fc9a6)
+     - -173.6 ps and -16.7 ps
+     - top_route_4
+   * - ``hte``
+     - flat setup WNS at SS and hold at FF, first routed A0
+     - -163.7 ps and -28.9 ps
+     - top_route_4
+   * - ``hte``
+     - static IR drop, first routed A0
+     - VDD 1.50%
+     - top_route_4
+   * - ``hte``
+     - DRC and LVS, first routed A0
+     - pass (DRC on 551 of 2,752 windows)
+     - top_route_4
    * - ``hte``
      - latency
      - 17 cycles
@@ -1006,21 +1014,18 @@ Results
      - 1,200.5 Mframe/s
      - bench run workload
 
-After the clock tree the top's setup misses are the ``ethL_tready`` inputs
-into the lanes, whose 60 ps between the block's budget of 420 ps and the
-lane's of 480 ps do not cover the port buffer, the wire and the 16 ps by which
-the lanes' registers lead the top's, and the bridge's command into the
-register stage above lane 7. Its hold misses are scan inputs at FF between
-chain neighbours on branches that the pads balance at SS only.
+On the global route the top's worst setup paths are the ``ethL_tready``
+inputs into the lanes, whose 60 ps between the block's budget of 420 ps and
+the lane's of 480 ps the 5% derates on the top's clock tree overrun, and
+the ``wlanP_tuser`` inputs into the ingress lookup registers, whose window
+between 300 ps of outside delay at SS and none at FF the hold repair leaves
+little room in.
 
-The mutant draws are caught 29 of 30, and 20 of 20 in control logic, at the
-top and 30 of 30, and 19 of 20 in control logic, in the lane. The survivors
-change nothing that a port can show: in the top's draw the checksum unit's
-payload sum resets with bit 0 set, and every frame's start clears it before it
-is read, and in the lane's draw an extra SRAM read returns data that no
-output uses. The bench covers 98.7% of the RTL's lines and 97.6% of its
-branches.
+The mutant draws are caught 30 of 30, and 20 of 20 in control logic, at the
+top and 30 of 30, and 19 of 20 in control logic, in the lane. The lane's
+survivor changes nothing that a port can show: an extra SRAM read returns
+data that no output uses. The bench covers 98.7% of the RTL's lines and
+97.6% of its branches at the top, and 99.5% and 98.4% in the lane.
 
-The top's routing, GDS and sign-off have not been run to the end yet, nor
-flat timing with the top's parasitics. The top's drop was estimated on the
-placed design only.
+The top on the current RTL has not been detailed-routed; the figures of the
+first routed A0 are of the RTL before the register bus took two cycles.
