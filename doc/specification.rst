@@ -999,7 +999,7 @@ Runs are named by their record in the project's run table.
      - top_route_4
    * - ``hte``
      - static IR drop, first routed A0
-     - VDD 1.50%
+     - VDD 1.50%, VSS 1.27%
      - top_route_4
    * - ``hte``
      - DRC and LVS, first routed A0

@@ -51,7 +51,7 @@ recorded in runs/.
 | static IR drop, lane share | 1.0% | 0.167% | lane sign-off 5 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass | lane sign-off 5 |
 | DRC and LVS, top | no marker beyond a stock block's | pass on the first routed A0 (DRC on 551 of 2,752 windows) | runs/top_route_4.rst |
-| static IR drop, top share | 2.0% | VDD 1.50% at sign-off of the first routed A0 | runs/top_route_4.rst |
+| static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
 | cells as placed, about 233,000 | information | 211,866: 8 x 19,922 (lane) + 52,490 (top); routed, first A0: 259,947 | make checks; runs/top_route_4.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | lane sign-off 5 |
