@@ -81,6 +81,27 @@ pending rows, which described a top with no routed database. Failed:
        the lanes' pins
      - entries added at 8e088a4
 
+   * - routing
+     - the router's 3 metal-spacing markers on M2 at x = 107.99 um
+     - not repaired yet
+   * - faults
+     - the planted faults of the cell check and of flat timing: the command
+       fails without the fault
+     - the cell check took LANES from the routed counts (fixed: it reads the
+       placed databases); flat timing fails while the top misses timing
+   * - record
+     - runs/signoff.csv has no row for hte
+     - a run worth recording comes with the top's first passing timing
+
+The run ended ``SIGNOFF FAIL hte (not signed off): 10 passed``, the other
+failures being the pending rows with nothing under them. Its figures:
+58,683 cells as placed, 9,973.3 um2 of cells, 1,277,071 um of wire, 240.4 mW
+(lanes at 25.83 mW each from their own run), static drop VDD 1.50% and
+VSS 1.27% at 630 feed points, clock latency 903.5 ps, skew 149.6 ps and port
+skew 86.9 ps at SS; coverage 98.7% and 97.6%; mutants 29 of 30 and 20 of 20
+(the survivor is the checksum unit's reset constant, which every frame's
+start overwrites).
+
 Flat timing (``scripts/flat_timing.py`` with the ordering fix of commit
 0fe7c29, both levels' final netlists, the top's sign-off SPEF and the lane
 flow's SPEF read with ``-path`` for each of the 8 copies)::
@@ -94,7 +115,11 @@ The flat hold at FF is worst inside the lanes (``u_lane3/u_output.skid_valid``,
 from ``eth3_tready``, -28.9 ps), 12 ps worse than the lane's view gives at
 the top. The first run of the check, with the SDC read before the SPEF, put
 the port budgets on an ideal clock and read -938.9 ps; that ordering is
-fixed.
+fixed. A missing SPEF now fails the check once both levels are routed, which
+it did when given the old file name::
+
+    flat timing: no parasitics build/signoff/hte/parasitics/slow.spef for top:ss
+    flat timing: FAIL
 
 The project's other checks on this database (``make checks``): scan shift
 through every chain at both levels (36 top chains of 150 to 4,509 flops,
