@@ -102,13 +102,13 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 
     make ci          # the CI test: bench, coverage and mutants, the lane through global placement, early sign-off
     make lane-final  # the lane to GDS (lane-abstract writes its views)
-    make top-final   # the top to GDS through top-place, top-cts, top-grt and top-route (REV=B0 for the B0 outline)
+    make top-final   # the top to GDS through top-place, top-cts, top-grt, top-droute and top-route (REV=B0 for the B0 outline)
     make top-grt-probe PROBE_INPUT=5_cts.odb PROBE_ADJUSTMENT="M2-M7 0.15"   # a global route that writes nothing back
     make top-query QUERY=script.tcl QUERY_INPUT=5_cts.odb                     # an own script on a stage's database
     make signoff     # every level to GDS, the sign-off command on each, the project's own checks
     make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of one revision (REV=A0 or B0)
-    make checks      # the project's own checks on what is built
-    make check-faults
+    make checks      # the project's own checks on what is built, the register bus's assertions among them
+    make check-faults # each of them on a planted bad input, where it must fail
 
 The test command is `make ci`, which `.ci/run` calls. `build/` holds every
 result and is rebuilt from the committed files.
