@@ -217,8 +217,11 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' STAGE=5_2_repair $(OPENROAD_RUN) flow/top/grt_repair.tcl,5_2_repair)
 	@cat $(TOP_DIR)/reports/5_2_repair.txt
 
-# detailed route: to the router's own last iteration unless an earlier one is named
-TOP_DROUTE_END_ITER :=
+# Detailed route, ended at the 30th iteration. A0's route on the RTL of
+# 90fc9a6 had 3 to 9 violations from its 13th iteration and spent over an hour
+# in the guide-tile rounds after the 57th; the route of the flow of 9c1f715 had
+# 2 from its 27th and was still in the 58th a quarter of an hour later.
+TOP_DROUTE_END_ITER := 30
 $(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/droute.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) end_iter=$(TOP_DROUTE_END_ITER))
 

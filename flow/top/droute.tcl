@@ -10,10 +10,10 @@ set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYE
 # The kit has no antenna rules, so this only confirms that none are set.
 check_antennas -report_file $top_dir/reports/5_3_droute_antennas.txt
 
-# Detailed route, to the router's own last iteration unless
-# TOP_DROUTE_END_ITER names an earlier one. A0's route ran 61 iterations in
-# 2 h 36 min at 10 threads and left 3 violations; it had 3 to 9 from its 13th
-# iteration on, and its guide-tile rounds after the 57th ran over an hour.
+# Detailed route, to the iteration that TOP_DROUTE_END_ITER names (empty: the
+# router's own last one). A0's first route ran 61 iterations in 2 h 36 min at
+# 10 threads and left 3 violations; it had 3 to 9 from its 13th iteration on,
+# and its guide-tile rounds after the 57th ran over an hour.
 set options {}
 if {$::env(TOP_DROUTE_END_ITER) ne ""} {
   lappend options -droute_end_iter $::env(TOP_DROUTE_END_ITER)
