@@ -21,9 +21,11 @@ command (A0 on the RTL of 90fc9a6, runs/top_route_4.rst): setup missed by
 crossing and gate-level-simulation failures, and DRC, LVS, IR, power,
 equivalence and the rest passing. The RTL changes, the constraints and the
 flow changes those findings called for are in, and the top on them has been
-built through global routing only (A0: setup -22.8 ps, hold -2.8 ps, no
-overflow; runs/top_tree_4.rst). No routed top on the current RTL exists, so
-every open item of the top is listed in `signoff/pending` with its figure.
+built through global routing (A0: setup -22.8 ps, hold -2.8 ps, no
+overflow; runs/top_tree_4.rst) and, by the flow of commit 9c1f715, through
+detailed routing and extraction (setup -86.9 ps, hold -11.6 ps, 2 router
+markers; runs/top_route_5.rst), with no GDS or sign-off run of it. Every open
+item of the top is listed in `signoff/pending` with its figure.
 
 The RTL was frozen at commit 90fc9a6. It has changed since at commits
 4198145 (the register bus takes two cycles each way, with the assertions
@@ -38,8 +40,8 @@ recorded in runs/.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +27.7 ps, routed, SIGNOFF PASS | lane sign-off 5, 34574bc (RTL of ff88df9) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 -22.8 ps on the global route (flow of 9c1f715), -23.8 ps (flow of bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
-| hold at FF, top | 0 | current RTL: -2.8 ps (9c1f715), -32.2 ps (bacc2a7) on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| core clock at SS, top | 0.833 ns | current RTL: A0 -86.9 ps routed and extracted (flow of 9c1f715; -22.8 ps on its global route), -23.8 ps on the global route (flow of bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_5.rst, runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
+| hold at FF, top | 0 | current RTL: -11.6 ps routed (9c1f715), -32.2 ps on the global route (bacc2a7); first routed A0: -16.7 ps at sign-off | as above |
 | hold at FF, lane | 0 | +5.3 ps | lane sign-off 5 |
 | scan shift, lane | 10 ns | setup WNS +5.14 ns | lane sign-off 5 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
@@ -86,8 +88,13 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 - The global route's parasitic estimate is well below the extraction in the
   top: on A0's first route the clock tree went from 774.5 ps to 903.5 ps, setup
   from -136.5 to -173.8 ps and 434 pins over the slew limit
-  (runs/top_route_4.rst). Slew is now repaired to 60% of the limit on the
-  global route; how much slack the routed top loses is not known yet.
+  (runs/top_route_4.rst); on the route of the flow of 9c1f715 setup went from
+  -22.8 to -86.9 ps, now on the allocator-to-hub and hub-to-lane paths
+  (runs/top_route_5.rst). Slew is now repaired to 60% of the limit on the
+  global route; a setup margin there, or an estimate scaled to the
+  extraction, has not been tried.
+- Both A0 routes left 2 or 3 metal-spacing markers where wires pass the
+  notch's routing obstruction at x = 108 um, which no stage repairs yet.
 - The register bus's two-cycle paths rest on two assertions that every bench
   run checks (`command_words_settled`, `lane_answer_settled`); no formal
   proof was run.
