@@ -989,6 +989,11 @@ Runs are named by their record in the project's run table.
        of bacc2a7)
      - top_tree_4
    * - ``hte``
+     - setup WNS at SS and hold at FF, routed and extracted by the flow of
+       9c1f715 (no sign-off run)
+     - -86.9 ps and -11.6 ps
+     - top_route_5
+   * - ``hte``
      - setup WNS at SS and hold at FF at sign-off, first routed A0 (RTL of
        90fc9a6)
      - -173.6 ps and -16.7 ps
@@ -1027,5 +1032,7 @@ survivor changes nothing that a port can show: an extra SRAM read returns
 data that no output uses. The bench covers 98.7% of the RTL's lines and
 97.6% of its branches at the top, and 99.5% and 98.4% in the lane.
 
-The top on the current RTL has not been detailed-routed; the figures of the
-first routed A0 are of the RTL before the register bus took two cycles.
+The top on the current RTL has been detailed-routed and extracted once, by a
+flow before the committed one's last two changes, and has had no sign-off
+run; the figures of the first routed A0 are of the RTL before the register
+bus took two cycles.

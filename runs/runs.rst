@@ -278,3 +278,13 @@ has its record beside this table.
      - not run
      - 193,593
      - top_tree_4
+   * - A0 on the RTL of ff88df9 routed by the flow of 9c1f715
+     - ``hte``
+     - detailed route, extracted (no GDS, no sign-off run)
+     - -86.9
+     - -10,862.3
+     - -11.6
+     - 0
+     - 2 (router)
+     - 193,593
+     - top_route_5
