@@ -288,3 +288,13 @@ has its record beside this table.
      - 2 (router)
      - 193,593
      - top_route_5
+   * - B0 on the RTL of ff88df9 (bacc2a7)
+     - ``hte_b0``
+     - global route, repaired
+     - -50.6
+     - -524.0
+     - -5.5
+     - 0
+     - not run
+     - 181,875
+     - top_tree_4

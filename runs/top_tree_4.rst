@@ -95,3 +95,21 @@ What is left on the global route (run 4, ``reports/5_2_repair.txt``)::
    -11.3 eth5_tready u_lane5/eth_tready
 
 The placement picture of run 5 is ``top_place_2.png``.
+
+B0
+--
+
+B0 by the committed flow (bacc2a7) on the same RTL and lane, 4 threads:
+after the tree -67.6 ps (TNS -2,532.4 ps) and hold -10.8 ps, the
+``wlan1_tuser`` inputs worst behind two HB4xp67 hold cells (119 and 158 ps at
+SS) that hold repair placed despite the 30 ps it keeps; on the global route
+no overflow (13.10% of the tracks), -95.0 ps after the first repair (the
+allocator's grant into the hub over lane 4, in B0's 54.54 um band) and,
+after the second setup round, -50.6 ps (TNS -524.0 ps) and hold -5.5 ps::
+
+   -50.6 eth4_tready u_lane4/eth_tready
+   -50.4 eth2_tready u_lane2/eth_tready
+   -33.4 wlan3_tuser[7] port[3].u_ingress/lookup_row[5]$_SDFF_PP0_/D
+
+The B0 floorplan check passed (strip 15.66 um, 6.05% of the A0 area; A0's
+check passed too, on the committed flow's placement).
