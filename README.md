@@ -40,8 +40,8 @@ recorded in runs/.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +27.7 ps, routed, SIGNOFF PASS | lane sign-off 5, 34574bc (RTL of ff88df9) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 -86.9 ps routed and extracted (flow of 9c1f715; -22.8 ps on its global route), -23.8 ps on the global route (flow of bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_5.rst, runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
-| hold at FF, top | 0 | current RTL: -11.6 ps routed (9c1f715), -32.2 ps on the global route (bacc2a7); first routed A0: -16.7 ps at sign-off | as above |
+| core clock at SS, top | 0.833 ns | current RTL: A0 -86.9 ps routed and extracted (flow of 9c1f715; -22.8 ps on its global route), -23.8 ps on the global route (flow of bacc2a7); B0 -50.6 ps on the global route (bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_5.rst, runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
+| hold at FF, top | 0 | current RTL: -11.6 ps routed (9c1f715), -32.2 ps on the global route (bacc2a7), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
 | hold at FF, lane | 0 | +5.3 ps | lane sign-off 5 |
 | scan shift, lane | 10 ns | setup WNS +5.14 ns | lane sign-off 5 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
