@@ -37,10 +37,17 @@ set_input_delay {*}$outside -min 0 $register_inputs
 set_output_delay {*}$outside -max 250 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# frames out: 420 ps outside the block and the top's port buffers
-set_output_delay {*}$outside -max 480 [get_ports {eth_tdata[*] eth_tkeep[*] eth_tuser[*] eth_tlast eth_tvalid}]
+# Frames out: 420 ps outside the block, then the top's port buffers and its
+# on-chip variation. The top times these ports from its mean register
+# arrival over a clock path of about 900 ps at SS with no common-path
+# credit, which took about 100 ps of the 60 ps once left to it: the ready
+# input missed by 22 to 51 ps at the top's global route. The queue that
+# takes eth_tready into registers alone leaves the lane room for 600 ps; the
+# outputs, one gate from the queue's registers, missed 520 ps by 6.6 ps in
+# the lane's routed trial, so they keep 500.
+set_output_delay {*}$outside -max 500 [get_ports {eth_tdata[*] eth_tkeep[*] eth_tuser[*] eth_tlast eth_tvalid}]
 set_output_delay {*}$outside -min 0 [get_ports {eth_tdata[*] eth_tkeep[*] eth_tuser[*] eth_tlast eth_tvalid}]
-set_input_delay {*}$outside -max 480 [get_ports eth_tready]
+set_input_delay {*}$outside -max 600 [get_ports eth_tready]
 set_input_delay {*}$outside -min 0 [get_ports eth_tready]
 
 # rst_n is asynchronous and enters through the lane's reset synchroniser,

@@ -191,10 +191,12 @@ Lane boundary
      - from ``ethL_tready``
 
 Every lane input goes straight into a flop (the lane input register, the input
-register of the register slave, or the output skid buffer for
-``eth_tready``). Each lane output comes straight from a flop, except that
-``eth_tvalid`` may be a flop gated by the lane's synchronised reset. The
-lane's port budgets (see `Lane port budgets`_) rest on this rule.
+register of the register slave, or the output queue's count, read pointer and
+entry selects for ``eth_tready``). Each lane output comes straight from a
+flop, except that the ``eth`` outputs are one gate from their flops: the
+output queue's entry named by a registered select, gated by the lane's
+synchronised reset. The lane's port budgets (see `Lane port budgets`_) rest
+on this rule.
 
 The top sends a lane at most one register request at a time and waits for its
 ``reg_ack``. It sends none while the lane's ``ready`` is 0.
@@ -381,7 +383,8 @@ Lane pipeline
      - IPv4 header check and ones' complement L4 payload sum, on the input
        stream beside the parse window
    * - output stage
-     - output register and a skid buffer registered on ``eth_tready``
+     - a two-entry output queue (output register and skid buffer), whose
+       count, read pointer and entry selects alone take ``eth_tready``
 
 The lane's stages are counted from its input register (E0) to the edge at
 which ``eth_tvalid`` rises (E12).
@@ -681,15 +684,25 @@ delay outside the lane.
    * - ``credit``, ``ready``, ``reg_ack``, ``reg_rdata``
      - to the top's return registers in the band above the lane
      - 250 ps
-   * - ``eth_*`` outputs and ``eth_tready``
-     - the fabric's 420 ps, plus about 60 ps for the top's port buffers and
-       the wiring across the south strip
-     - 480 ps
+   * - ``eth_*`` outputs
+     - the fabric's 420 ps, plus about 80 ps for the top's port buffers, the
+       wiring across the south strip and the top's on-chip variation
+     - 500 ps
+   * - ``eth_tready``
+     - the fabric's 420 ps, plus about 180 ps for the top's port buffer, the
+       wiring and the top's on-chip variation
+     - 600 ps
 
 Outside the lane, the register-to-register paths are a clock-to-output delay
 and a short wire across the band, which 250 ps covers. Since each lane port
 is a flop, the lane needs little of the remaining 833 - 25 - 250 = 558 ps. On
-the ``eth`` ports it has 833 - 25 - 480 = 328 ps between its flop and the pin.
+the ``eth`` outputs it has 833 - 25 - 500 = 308 ps between its flops and the
+pin, and from ``eth_tready`` 833 - 25 - 600 = 208 ps to its flops. The top
+times its ports from its registers' mean clock arrival over a clock path of
+about 900 ps at SS, and the 5% derates on that path, with no common-path
+credit between the reference register and the lane's clock pin, take about
+100 ps at each port; the earlier split of 480 ps left the top 60 ps and its
+``ethL_tready`` inputs missed by 22 to 51 ps on the global route.
 
 Power grid
 ----------

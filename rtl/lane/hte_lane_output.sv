@@ -18,71 +18,87 @@ module hte_lane_output (
   input  logic         eth_tready
 );
 
-  // the skid register takes the beat that arrives in the cycle the port
-  // stalls, and the pipeline stops while it is full, so that eth_tready
-  // reaches flops only
-  logic         out_valid;
-  logic [184:0] out_beat;
-  logic         skid_valid;
-  logic [184:0] skid_beat;
-  logic         incoming;
-  logic         take;
-  logic [184:0] next_beat;
+  // A two-entry output queue. eth_tready reaches only the queue's count,
+  // read pointer and entry selects, which are plain registers: the entries
+  // are loaded from the pipeline alone, through clock gates whose enables
+  // come from registers, and the pipeline stalls on the registered count.
+  // The port shows the entry that its registered select names, or zeros
+  // while the queue is empty, so that each output bit is one gate from a
+  // register.
+  logic [1:0]   count;
+  logic         read_pointer;
+  logic         write_pointer;
+  logic         show0;
+  logic         show1;
+  logic         push;
+  logic         pop;
+  logic [1:0]   next_count;
+  logic         next_read;
+  logic [184:0] beat;
+  logic [184:0] entry0;
+  logic [184:0] entry1;
+  logic [184:0] head;
 
-  assign advance = ~skid_valid;
-  assign incoming = advance & beat_valid;
-  assign take = ~out_valid | eth_tready;
-  assign next_beat = skid_valid ? skid_beat : {185{incoming}} & {beat_last, beat_user, beat_keep, beat_data};
+  assign advance = ~count[1];
+  assign push = advance & beat_valid;
+  assign pop = (count != 2'd0) & eth_tready;
+  assign next_count = count + {1'b0, push} - {1'b0, pop};
+  assign next_read = read_pointer ^ pop;
+  assign beat = {beat_last, beat_user, beat_keep, beat_data};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      show0 <= 1'b0;
+      show1 <= 1'b0;
     end
-    else if (take) begin
-      out_valid <= skid_valid | incoming;
-      skid_valid <= 1'b0;
-    end
-    else if (incoming) begin
-      skid_valid <= 1'b1;
+    else begin
+      count <= next_count;
+      read_pointer <= next_read;
+      write_pointer <= write_pointer ^ push;
+      show0 <= (next_count != 2'd0) & ~next_read;
+      show1 <= (next_count != 2'd0) & next_read;
     end
   end
 
-  logic out_clock;
-  logic skid_clock;
+  logic entry0_clock;
+  logic entry1_clock;
 
-  hte_clock_gate u_out_gate (
+  // No reset on the entries: their gates are open during reset, when push is
+  // low once the valid bits behind it have cleared, so that they load zeros.
+  hte_clock_gate u_entry0_gate (
     .clk       (clk),
-    .enable    (take & (out_valid | skid_valid | incoming)),
+    .enable    (push & ~write_pointer),
     .rst       (rst),
     .scan_en   (scan_en),
-    .gated_clk (out_clock)
+    .gated_clk (entry0_clock)
   );
 
-  // no reset here, because the gate is open during reset and the register
-  // loads zeros once the valid bits behind it have cleared
-  always_ff @(posedge out_clock) begin
-    out_beat <= next_beat;
+  always_ff @(posedge entry0_clock) begin
+    entry0 <= {185{push}} & beat;
   end
 
-  hte_clock_gate u_skid_gate (
+  hte_clock_gate u_entry1_gate (
     .clk       (clk),
-    .enable    (~take & incoming),
+    .enable    (push & write_pointer),
     .rst       (rst),
     .scan_en   (scan_en),
-    .gated_clk (skid_clock)
+    .gated_clk (entry1_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
-    skid_beat <= {beat_last, beat_user, beat_keep, beat_data};
+  always_ff @(posedge entry1_clock) begin
+    entry1 <= {185{push}} & beat;
   end
 
   // the port is gated by the reset too, for the first cycle of a reset
   // before the registers have cleared
-  assign eth_tvalid = out_valid & ~rst;
-  assign eth_tdata = out_beat[127:0] & {128{~rst}};
-  assign eth_tkeep = out_beat[143:128] & {16{~rst}};
-  assign eth_tuser = out_beat[183:144] & {40{~rst}};
-  assign eth_tlast = out_beat[184] & ~rst;
+  assign head = ({185{show0}} & entry0 | {185{show1}} & entry1) & {185{~rst}};
+  assign eth_tvalid = (show0 | show1) & ~rst;
+  assign eth_tdata = head[127:0];
+  assign eth_tkeep = head[143:128];
+  assign eth_tuser = head[183:144];
+  assign eth_tlast = head[184];
 
 endmodule
