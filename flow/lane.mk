@@ -35,7 +35,12 @@ LANE_SETUP_MARGIN_PS := 0
 LANE_CTS_BUFFER := BUFx12_ASAP7_75t_L
 LANE_CTS_CLUSTER_SIZE := 20
 LANE_CTS_CLUSTER_DIAMETER := 40
-LANE_HOLD_MARGIN_PS := 10
+# Hold is repaired to 15 ps: the routed lane lost about 8 ps of it to
+# extraction (10.0 ps on the route's estimate, 2.2 ps extracted), and flat
+# timing of the top read the lanes' hold 12 ps worse than their own views.
+# At 25 ps the tree stage added 5,700 hold buffers (25,482 to 31,312 cells)
+# and the global route overflowed (179 overflows).
+LANE_HOLD_MARGIN_PS := 15
 LANE_SRAM_CLOCK_LEAD_PS := 30 80
 
 # routing
