@@ -31,3 +31,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform gives M8 and M9 no resistance; these are the extraction rules' figures
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The estimates' wire capacitance is scaled up by this factor. On A0's
+# routed database of the RTL of ff88df9 the extraction read 11 to 16% more
+# wire capacitance than the global route's estimate on the nets of the worst
+# paths (24.0 against 21.6 fF, 26.2 against 23.6, 47.1 against 40.6), whose
+# delays rose by 13 to 40%, so that setup went from -23.7 ps on the global
+# route to -94.5 ps extracted (runs/top_route_6.rst). The platform's figures
+# are read from its own script and given again with the scaled capacitance.
+set wire_cap_scale 1.15
+proc scale_wire_capacitance {script scale} {
+  set stream [open $script]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      incr count
+    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind r c]} {
+      set_wire_rc $kind -resistance $r -capacitance [expr {$c * $scale}]
+      incr count
+    }
+  }
+  if {$count != 9} {
+    fail "scale_wire_capacitance: $count of the 9 layer and wire figures found in $script"
+  }
+}
+scale_wire_capacitance $::env(PLATFORM_DIR)/setRC.tcl $wire_cap_scale
