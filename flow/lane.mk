@@ -29,7 +29,9 @@ LANE_STRAP_OFFSET := 2.16
 # placement
 LANE_DENSITY := 0.60
 LANE_CHAINS := 4
-LANE_SETUP_MARGIN_PS := 0
+# Setup is repaired to 10 ps: on the RTL with the output queue the route
+# stage's estimate read +2.9 ps and the extraction -6.6 ps.
+LANE_SETUP_MARGIN_PS := 10
 
 # clock tree
 LANE_CTS_BUFFER := BUFx12_ASAP7_75t_L
@@ -83,7 +85,7 @@ $(LANE_DIR)/1_synth.v: $(LANE_DIR)/stamps/synth flow/scripts/vt_count.py
 $(LANE_DIR)/1_synth.scopes $(LANE_DIR)/1_synth.synchronisers: $(LANE_DIR)/1_synth.v ;
 
 $(LANE_DIR)/stamps/floorplan: FORCE $(LANE_DIR)/1_synth.v $(LANE_DIR)/1_synth.scopes $(LANE_DIR)/1_synth.synchronisers \
-    flow/lane/floorplan.tcl flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/scan_swap.py \
+    flow/lane/floorplan.tcl flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl flow/scripts/scan_swap.py \
     flow/scripts/vt_count.py $(LANE_SDC)
 	$(call stamp,$(LANE_UTIL) $(LANE_HEIGHT) $(LANE_WIDTH) $(LANE_MACRO_HALO_X) $(LANE_MACRO_HALO_Y) $(LANE_COUNTER_SRAMS))
 
@@ -99,7 +101,7 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/stamps/floorplan
 	@$(LANE_ENV) STAGE=2_floorplan STAGE_DB=$@ STAGE_CHECKS= $(OPENROAD_RUN) flow/lane/report.tcl > $(LANE_DIR)/logs/2_3_report.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/2_3_report.log; exit 1; }
 
-$(LANE_DIR)/stamps/pdn: FORCE $(LANE_DIR)/2_floorplan.odb flow/lane/pdn.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+$(LANE_DIR)/stamps/pdn: FORCE $(LANE_DIR)/2_floorplan.odb flow/lane/pdn.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl
 	$(call stamp,$(LANE_STRAP_PITCH) $(LANE_STRAP_OFFSET) $(LANE_MACRO_HALO_X) $(LANE_MACRO_HALO_Y))
 
 $(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/stamps/pdn
@@ -107,7 +109,7 @@ $(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/stamps/pdn
 	  || { tail -20 $(LANE_DIR)/logs/3_pdn.log; exit 1; }
 
 $(LANE_DIR)/stamps/gpl: FORCE $(LANE_DIR)/3_pdn.odb flow/lane/gpl_skip_io.tcl flow/lane/pins.py flow/lane/gpl.tcl \
-    flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/scan_stitch.py $(LANE_SHIFT_SDC)
+    flow/lane/report.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl flow/scripts/scan_stitch.py $(LANE_SHIFT_SDC)
 	$(call stamp,$(LANE_DENSITY) $(LANE_MACRO_HALO_X) $(LANE_CHAINS))
 
 $(LANE_GPL_ODB): $(LANE_DIR)/stamps/gpl
@@ -129,7 +131,7 @@ $(LANE_GPL_ODB): $(LANE_DIR)/stamps/gpl
 	  || { tail -20 $(LANE_DIR)/logs/4_1_report_shift.log; exit 1; }
 
 $(LANE_DIR)/stamps/place: FORCE $(LANE_GPL_ODB) flow/lane/place.tcl flow/lane/image.tcl flow/lane/report.tcl \
-    flow/lane/setup.tcl flow/scripts/stage.tcl $(LANE_SHIFT_SDC)
+    flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl $(LANE_SHIFT_SDC)
 	$(call stamp,$(LANE_SETUP_MARGIN_PS))
 
 $(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place
@@ -147,7 +149,7 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place
 LANE_BACK_ENV = $(LANE_ENV) LANE_LIBS_FF='$(LANE_LIBS_FF)' LANE_SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
   LANE_HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS)
 
-$(LANE_DIR)/stamps/cts: FORCE $(LANE_DIR)/4_place.odb flow/lane/cts.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+$(LANE_DIR)/stamps/cts: FORCE $(LANE_DIR)/4_place.odb flow/lane/cts.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl
 	$(call stamp,$(LANE_CTS_BUFFER) $(LANE_CTS_CLUSTER_SIZE) $(LANE_CTS_CLUSTER_DIAMETER) $(LANE_SETUP_MARGIN_PS) \
 	  $(LANE_HOLD_MARGIN_PS) $(LANE_SRAM_CLOCK_LEAD_PS))
 
@@ -157,7 +159,7 @@ $(LANE_DIR)/5_cts.odb: $(LANE_DIR)/stamps/cts
 	  $(OPENROAD_RUN) flow/lane/cts.tcl > $(LANE_DIR)/logs/5_cts.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_cts.log; exit 1; }
 
-$(LANE_DIR)/stamps/route: FORCE $(LANE_DIR)/5_cts.odb flow/lane/route.tcl flow/lane/setup.tcl flow/scripts/stage.tcl
+$(LANE_DIR)/stamps/route: FORCE $(LANE_DIR)/5_cts.odb flow/lane/route.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl
 	$(call stamp,$(LANE_ROUTE_LAYERS) $(LANE_CLOCK_LAYERS) $(LANE_ROUTE_ADJUSTMENT) $(LANE_FILL_CELLS) \
 	  $(LANE_SETUP_MARGIN_PS) $(LANE_HOLD_MARGIN_PS))
 
@@ -173,7 +175,7 @@ LANE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 LANE_LIBS_TT := $(call asap7_libs,TT) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
 $(LANE_DIR)/stamps/final: FORCE $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lane/power.tcl flow/lane/image.tcl \
-    flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/stream.py $(LANE_SHIFT_SDC)
+    flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl flow/scripts/stream.py $(LANE_SHIFT_SDC)
 	$(call stamp,$(LANE_GDS_CELLS))
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/stamps/final
@@ -203,7 +205,7 @@ $(LANE_DIR)/abstract/views.sdc: $(LANE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(LANE_DIR)/stamps/abstract: FORCE $(LANE_ABSTRACT_DB) $(LANE_DIR)/6_final.spef $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl \
-    flow/scripts/stage.tcl
+    flow/scripts/stage.tcl flow/scripts/wire_rc.tcl
 	$(call stamp,$(LANE_ABSTRACT_DB))
 
 $(LANE_DIR)/abstract/hte_lane_%.lib: $(LANE_DIR)/stamps/abstract
@@ -220,7 +222,7 @@ $(LANE_DIR)/abstract/hte_lane.lef: $(LANE_DIR)/abstract/hte_lane_SS.lib ;
 .PHONY: lane-abstract-early
 lane-abstract-early: $(LANE_DIR)/abstract_early/hte_lane_SS.lib $(LANE_DIR)/abstract_early/hte_lane_TT.lib $(LANE_DIR)/abstract_early/hte_lane_FF.lib $(LANE_DIR)/abstract_early/hte_lane.lef
 
-$(LANE_DIR)/stamps/abstract_early: FORCE $(LANE_GPL_ODB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl flow/scripts/stage.tcl
+$(LANE_DIR)/stamps/abstract_early: FORCE $(LANE_GPL_ODB) $(LANE_DIR)/abstract/views.sdc flow/lane/abstract.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl
 	$(call stamp,early)
 
 $(LANE_DIR)/abstract_early/hte_lane_%.lib: $(LANE_DIR)/stamps/abstract_early

@@ -86,7 +86,7 @@ top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DI
 
 # floorplan: outline, lanes, guides, pins and taps, then the scan flops
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_LANE_VIEWS) $(TOP_PINS) $(TOP_SDC) \
-    flow/top/floorplan.py flow/top/geometry.py flow/top/scan_swap.py flow/top/load.tcl flow/top/report.tcl \
+    flow/top/floorplan.py flow/top/geometry.py flow/top/scan_swap.py flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl \
     flow/top/floorplan.tcl FORCE
 	$(call stamp,$(REV) $(TOP_STRIP_SHARE))
 
@@ -101,7 +101,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	@$(call top_run,STAGE=2_floorplan $(OPENROAD_RUN) flow/top/floorplan.tcl,2_3_floorplan)
 
 # power grid
-$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl flow/top/geometry.py flow/top/load.tcl \
+$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl flow/top/geometry.py flow/top/load.tcl flow/scripts/wire_rc.tcl \
     flow/top/report.tcl FORCE
 	$(call stamp,$(REV))
 
@@ -109,7 +109,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
 	@$(call top_run,STAGE=3_pdn $(OPENROAD_RUN) flow/top/pdn.tcl,3_pdn)
 
 # global placement, chains stitched by location, timing repair, then the floorplan check and a picture
-$(TOP_DIR)/4_1_gpl.stamp: $(TOP_DIR)/3_pdn.odb flow/top/place_global.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/4_1_gpl.stamp: $(TOP_DIR)/3_pdn.odb flow/top/place_global.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_DENSITY))
 
 $(TOP_DIR)/4_1_gpl.odb: $(TOP_DIR)/4_1_gpl.stamp
@@ -122,7 +122,7 @@ $(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_2_stitch.stamp
 	@$(call top_run,$(PYTHON_ODB) flow/top/scan_stitch.py $(TOP_DIR)/4_1_gpl.odb $@ \
 	  --report $(TOP_DIR)/reports/scan_chains.txt,4_2_stitch)
 
-$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/4_2_stitch.odb flow/top/place.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/4_2_stitch.odb flow/top/place.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
@@ -167,7 +167,7 @@ top-final: $(TOP_DIR)/6_final.gds
 
 $(TOP_LANE_LIB_FF): $(TOP_LANE_LEF) ;
 
-$(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb $(TOP_LANE_LIB_FF) flow/top/cts.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb $(TOP_LANE_LIB_FF) flow/top/cts.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_CTS_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_STEP_PS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_SETUP_MARGIN_PS) \
 	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
@@ -198,7 +198,7 @@ endif
 TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # global route with repair on its parasitics, judged before detailed route
-$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/5_cts.odb flow/top/grt.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/5_cts.odb flow/top/grt.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
 	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
@@ -208,7 +208,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 	@cat $(TOP_DIR)/reports/5_1_grt.txt
 
 # a second setup round that keeps the hold buffers, on the global route
-$(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
 	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
@@ -222,7 +222,7 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 # in the guide-tile rounds after the 57th; the route of the flow of 9c1f715 had
 # 2 from its 27th and was still in the 58th a quarter of an hour later.
 TOP_DROUTE_END_ITER := 30
-$(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/droute.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/droute.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) end_iter=$(TOP_DROUTE_END_ITER))
 
 $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
@@ -231,7 +231,7 @@ $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
 	@cat $(TOP_DIR)/reports/5_route_violations.txt
 
 # fill
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_FILL_CELLS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
@@ -242,7 +242,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 # the DEF, with the lanes' own GDS merged in
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.odb flow/top/final.tcl flow/top/tree.tcl flow/top/load.tcl \
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.odb flow/top/final.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl \
     flow/top/report.tcl FORCE
 	$(call stamp,$(REV))
 

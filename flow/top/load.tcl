@@ -40,22 +40,5 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # route to -94.5 ps extracted (runs/top_route_6.rst). The platform's figures
 # are read from its own script and given again with the scaled capacitance.
 set wire_cap_scale 1.15
-proc scale_wire_capacitance {script scale} {
-  set stream [open $script]
-  set text [read $stream]
-  close $stream
-  set count 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
-      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
-      incr count
-    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind r c]} {
-      set_wire_rc $kind -resistance $r -capacitance [expr {$c * $scale}]
-      incr count
-    }
-  }
-  if {$count != 9} {
-    fail "scale_wire_capacitance: $count of the 9 layer and wire figures found in $script"
-  }
-}
+source flow/scripts/wire_rc.tcl
 scale_wire_capacitance $::env(PLATFORM_DIR)/setRC.tcl $wire_cap_scale
