@@ -36,25 +36,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and enters through its domain's reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset pins still enter only through their synchronisers, whose flops stay off the chains"
-
 # each lane takes rst_n at its pin into a reset synchroniser of its own,
-# which the lane's sign-off judges
+# which the lane's sign-off judges; this entry comes first, since the first
+# entry that matches a crossing takes it
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_lane4.rst_n", "u_lane5.rst_n", "u_lane6.rst_n", "u_lane7.rst_n"]
+modes = ["func", "shift"]
 reason = "each lane synchronises rst_n inside, with the synchroniser that its own sign-off judges"
+
+# One entry serves both modes, since an entry of the shift mode alone would
+# come first there and take the lanes' pins ahead of the entry above.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "shift"]
+reason = "each reset pin is asynchronous and enters through its domain's reset synchroniser, in scan shift too, whose flops stay off the chains"
 
 # the register port: the request, busy and done flags cross through two-flop
 # synchronisers, and the words they qualify are held while they cross
