@@ -298,3 +298,33 @@ has its record beside this table.
      - not run
      - 181,875
      - top_tree_4
+   * - A0 on the RTL of ff88df9 routed by the committed flow (bacc2a7, route ended at 30 iterations)
+     - ``hte``
+     - GDS, extracted; sign-off run in part
+     - -94.5
+     - -10,433.6
+     - -30.3
+     - 0
+     - 6 (router)
+     - 193,593
+     - top_route_6
+   * - B0 on the RTL of ff88df9, detailed route (bacc2a7)
+     - ``hte_b0``
+     - detailed route, stopped at iteration 12
+     - 
+     - 
+     - 
+     - 0
+     - 1,566 (router, iteration 11)
+     - 181,875
+     - top_route_6
+   * - lane with the output queue, estimates' wire capacitance x 1.15 (b54129a)
+     - ``hte_lane``
+     - GDS, sign-off run (slack and record fail)
+     - +7.4
+     - 0
+     - -2.6 (TT), -1.4 (FF)
+     - 0
+     - not run
+     - 13,377
+     - lane_queue_1

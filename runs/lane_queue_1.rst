@@ -1,0 +1,100 @@
+Lane with the two-entry output queue
+====================================
+
+Cause
+-----
+
+On the top's global route the ``ethL_tready`` inputs missed setup by 22 to
+51 ps (A0 and B0, ``top_tree_4.rst``). Inside the lane, ``eth_tready`` went
+into the enables of the output stage's two clock gates, which the lane met
+at its budget of 480 ps with 38.8 ps to spare (sign-off run of
+``lane_signoff_5.rst``)::
+
+    slack max setup 0.038791 u_output.u_skid_gate.u_icg/ENA eth_tready
+    slack max setup 0.063834 u_output.u_out_gate.u_icg/ENA eth_tready
+
+The top has 35 ps of port buffer and wire on this path, but the 5% derates
+on its clock paths, with no common-path credit between the reference
+register (930.9 ps at SS, late) and the lane's clock pin (580.6 ps, early),
+take about 100 ps of the 60 ps that the two budgets left it
+(``top_probe_6.rst``).
+
+Fix
+---
+
+The output stage is a two-entry queue (``rtl/lane/hte_lane_output.sv``):
+``eth_tready`` reaches only its count, read pointer and two entry-select
+registers, the entries load through clock gates whose enables come from
+registers, and each ``eth`` output is one AND-OR gate from the selects and
+the entries. The lane's budgets are 600 ps for ``eth_tready`` and 500 ps for
+the outputs (Lane port budgets in the specification). The bench passes
+unchanged (1,200.5 Mframe/s, 16 of 16 top runs). In the lane draw the
+mutants are caught 29 of 30 and 19 of 20 in control logic; the new survivor,
+``advance`` stuck at 1 in ``move[1]`` of the window, lets a beat step into
+an empty window position during a stall and can only bring a frame out one
+cycle sooner after a stall, which the interface leaves free (traced port by
+port in the mixed and errors runs, beats and order unchanged).
+
+Runs
+----
+
+Each a whole lane flow to the final stage with ``LANE_DIR`` of its own, at
+4 threads; figures from ``reports/6_final.txt`` (extracted) and
+``reports/5_route.txt`` (the route's estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Route estimate
+     - Extracted setup
+     - Extracted hold (FF)
+     - Cells
+   * - lane sign-off 5
+     - old output stage, 480 ps
+     - 
+     - +27.7 ps
+     - +5.3 ps
+     - 25,064
+   * - 1
+     - queue, 560 ps and 520 ps, hold margin 10 ps
+     - 
+     - -6.6 ps (``show1`` to ``eth_tuser[8]``)
+     - +2.2 ps
+     - 25,624
+   * - 2
+     - 600 ps and 500 ps, hold margin 25 ps
+     - global route overflowed (179), stopped
+     - 
+     - 
+     - 31,312 after the tree
+   * - 3
+     - hold margin 15 ps
+     - +2.9 ps
+     - -6.6 ps (read pointer to ``u_parser.head``)
+     - +9.7 ps
+     - 26,835
+   * - 4
+     - setup margin 10 ps
+     - +8.2 ps
+     - -13.6 ps (same paths)
+     - +9.0 ps
+     - 26,884
+   * - 5
+     - estimates' wire capacitance x 1.15
+     - +1.8 ps
+     - +9.3 ps (``eth_tready`` to ``show1``)
+     - +3.5 ps
+     - 26,872
+
+The outputs met their 500 ps budget from run 3 on. Runs 3 and 4 then
+missed on the buffer's read pointer and its fanout tree of 66, 111 and 49
+loads into the parser's head registers (a BUFx3 at 244.8 ps into 38.8 fF),
+which the extraction read 10 to 22 ps slower than the route's estimate, as
+on the top's long nets (``top_route_6.rst``). With the estimates' wire
+capacitance scaled by 1.15 (run 5, ``build/hte_lane`` of commit b54129a)
+the extracted setup is +9.3 ps, the ready input now worst, the outputs at
++16.5 ps, and hold +3.5 ps at FF, 9.1% SLVT. No sign-off run of it has been
+made. Its hold is below the 12 ps by which flat timing read the old lanes'
+hold worse than their views.
