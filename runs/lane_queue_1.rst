@@ -98,3 +98,26 @@ the extracted setup is +9.3 ps, the ready input now worst, the outputs at
 +16.5 ps, and hold +3.5 ps at FF, 9.1% SLVT. No sign-off run of it has been
 made. Its hold is below the 12 ps by which flat timing read the old lanes'
 hold worse than their views.
+
+Sign-off
+--------
+
+``signoff run signoff/hte_lane.toml -j 3`` on run 5 (``build/hte_lane`` of
+b54129a): SIGNOFF FAIL, 26 checks passed, slack and record failed::
+
+    FAIL  slack        32 of 36 items passed, 632 s
+        fail hold/func/TT: -0.002558 ns (at least 0), eth_tready to u_output.count[1]$_SDFF_PP0_/D; 1 of 10591 endpoints miss
+        fail hold/func/FF: -0.001358 ns (at least 0), eth_tready to u_output.count[1]$_SDFF_PP0_/D; 1 of 10591 endpoints miss
+    PASS  drc          3 of 3 items passed, 1121 s
+    PASS  mutants      2 of 2 items passed, 1218 s
+    FAIL  record       13 of 17 items passed, 0 s
+
+Setup +7.4 ps at SS (+5.43 ns in shift), IR drop 0.210%, 51.5% utilisation
+of the core, port skew 32.8 ps, coverage 99.5% of lines and 98.3% of
+branches, DRC on 36 of 154 windows and LVS clean. The record check compares
+with the recorded run of the old RTL. Hold misses on the one input that now
+reaches registers one gate from its pin: the flow repairs hold at FF alone,
+on an estimate whose wire capacitance is scaled for both corners, and the
+sign-off's TT corner, with its longer clock path and so a larger share lost
+to the derates, is the worse. The scale is to apply to the slow corner only,
+with hold repaired at TT as well, in the next run.
