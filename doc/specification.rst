@@ -978,24 +978,25 @@ Runs are named by their record in the project's run table.
      - Run
    * - ``hte_lane``
      - setup WNS, ``func`` at SS
-     - +27.7 ps
-     - lane_signoff_5 (SIGNOFF PASS)
+     - +7.4 ps (RTL of 1968a7c); +27.7 ps (RTL of ff88df9, SIGNOFF PASS)
+     - lane_queue_1; lane_signoff_5
    * - ``hte_lane``
-     - hold, ``func`` at FF
-     - +5.3 ps
-     - lane_signoff_5
+     - hold, ``func``
+     - -2.6 ps at TT, -1.4 ps at FF (RTL of 1968a7c, SIGNOFF FAIL); +5.3 ps
+       at FF (RTL of ff88df9)
+     - lane_queue_1; lane_signoff_5
    * - ``hte_lane``
      - setup WNS, ``shift``
-     - +5.14 ns
-     - lane_signoff_5
+     - +5.43 ns
+     - lane_queue_1
    * - ``hte_lane``
      - static IR drop
-     - 0.167% (1.17 mV at 25.8 mW)
-     - lane_signoff_5
+     - 0.210% (1.47 mV at 25.9 mW)
+     - lane_queue_1
    * - ``hte_lane``
      - DRC and LVS
      - pass
-     - lane_signoff_5
+     - lane_queue_1
    * - ``hte``
      - setup WNS at SS and hold at FF on the global route
      - -22.8 ps and -2.8 ps (flow of 9c1f715); -23.8 ps and -32.2 ps (flow
@@ -1006,6 +1007,11 @@ Runs are named by their record in the project's run table.
        9c1f715 (no sign-off run)
      - -86.9 ps and -11.6 ps
      - top_route_5
+   * - ``hte``
+     - setup WNS at SS and hold at FF, routed and extracted by the flow of
+       bacc2a7 (RTL of ff88df9; sign-off run in part)
+     - -94.5 ps and -30.3 ps
+     - top_route_6
    * - ``hte``
      - setup WNS at SS and hold at FF at sign-off, first routed A0 (RTL of
        90fc9a6)
@@ -1032,20 +1038,25 @@ Runs are named by their record in the project's run table.
      - 1,200.5 Mframe/s
      - bench run workload
 
-On the global route the top's worst setup paths are the ``ethL_tready``
-inputs into the lanes, whose 60 ps between the block's budget of 420 ps and
-the lane's of 480 ps the 5% derates on the top's clock tree overrun, and
-the ``wlanP_tuser`` inputs into the ingress lookup registers, whose window
-between 300 ps of outside delay at SS and none at FF the hold repair leaves
-little room in.
+On the global route of the RTL of ff88df9 the top's worst setup paths are
+the ``ethL_tready`` inputs into the lanes, whose 60 ps between the block's
+budget of 420 ps and the lane's of 480 ps the 5% derates on the top's clock
+tree overrun, and the ``wlanP_tuser`` inputs into the ingress lookup
+registers, whose window between 300 ps of outside delay at SS and none at FF
+the hold repair leaves little room in. The lane of 1968a7c takes 600 ps of
+the ready budget. Routed and extracted, the long nets from the lanes' credit
+outputs to the allocators and from the allocators' grants into the hubs are
+the worst (-94.5 ps).
 
 The mutant draws are caught 30 of 30, and 20 of 20 in control logic, at the
-top and 30 of 30, and 19 of 20 in control logic, in the lane. The lane's
-survivor changes nothing that a port can show: an extra SRAM read returns
-data that no output uses. The bench covers 98.7% of the RTL's lines and
-97.6% of its branches at the top, and 99.5% and 98.4% in the lane.
+top and 29 of 30, and 19 of 20 in control logic, in the lane. The lane's
+survivors change nothing that the interface constrains: an extra SRAM read
+returns data that no output uses, and a window move during a stall lets a
+frame leave a cycle sooner with the same beats. The bench covers 98.7% of
+the RTL's lines and 97.6% of its branches at the top, and 99.5% and 98.3% in
+the lane.
 
-The top on the current RTL has been detailed-routed and extracted once, by a
-flow before the committed one's last two changes, and has had no sign-off
-run; the figures of the first routed A0 are of the RTL before the register
+The top on the current RTL (1968a7c) has not been routed. The RTL of ff88df9
+was routed twice and streamed to GDS once, and its sign-off run was cut
+short; the figures of the first routed A0 are of the RTL before the register
 bus took two cycles.
