@@ -82,3 +82,38 @@ that repair on the global route sees these nets as the extraction will.
 The clock tree, extracted: the top's registers at 892.6 ps mean arrival at
 SS and the lanes' at 887.6 ps (-5.0 ps), the lanes spread over 27.5 ps;
 at FF 621.5 ps and 614.0 ps.
+
+Sign-off, in part
+-----------------
+
+The whole run (``--only`` every check but DRC, at 6 threads, beside a DRC
+run of its own) was stopped by the machine's memory limit in its routing
+check, after lock, size, design, structure, bench, equivalence, coverage,
+RTL and gate-level simulation had passed (gatesim: the RTL assertions now
+wait for the first reset, and every run passes). A second run of the
+crossing, clock, electrical and slack checks::
+
+    OPEN  crossings    6 of 11 items passed, 542 s
+    OPEN  electrical   4 of 13 items passed, 1916 s
+        fail slew/func/SS: 141 pins over; worst port[2].u_ingress/slot[1].data[33]$_DFF_P_/SI 0.5561 ns (at most 0.32)
+        fail capacitance/shift/SS: 1 pins over; worst scan_in_33_buffer3008/Y 187.8 fF (at most 184.3)
+    OPEN  slack        23 of 30 items passed, 1918 s
+        fail setup/func/SS: -0.094543 ns (at least 0), u_lane5/credit to steer[5].u_allocator/credit_return$_SDFF_PP0_/D; 796 of 29588 endpoints miss, by 16.41 ns in all
+        fail hold/func/TT: -0.006313 ns (at least 0), wlan1_tuser[0] to port[1].u_ingress/lookup_column[5]$_SDFF_PP0_/D; 6 of 29496 endpoints miss
+        fail hold/func/FF: -0.015075 ns (at least 0), eth1_tready to u_lane1/eth_tready; 26 of 29496 endpoints miss, by 0.1401 ns in all
+        fail hold/shift/SS: -0.05738 ns (at least 0), scan_in[1] to port[0].u_ingress/slot[0].keep[3]$_DFF_P_/SI; 4 of 43519 endpoints miss
+        fail hold/shift/FF: -0.041431 ns (at least 0), scan_in[0] to u_bridge_core/lane_data[22]$_DFF_P_/SI; 30 of 43519 endpoints miss
+
+The crossings check found the lanes' ``rst_n`` pins taken by the reset
+entries (a shift-only entry comes first in shift mode); with the ``other``
+entry first and one reset entry for both modes, a run of the crossings
+check alone on the same database passed all three (8 of 10 items). Left
+open: ``u_bridge_front.acknowledge``, where the placement now ends the
+reg_clk scan chain, reaches ``scan_out[3]``, which the SDC times against
+clk, and the static entry for the chain's former end matches nothing.
+
+Setup misses on the long nets of the final stage's report. Hold misses at
+the ports: the ``ethL_tready`` inputs at FF, the ``wlanP_tuser`` windows at
+TT, and in shift mode the scan inputs, whose buffers (bacc2a7) left them
+short at every corner. The DRC run of this database had not ended when the
+work was landed.
