@@ -13,51 +13,57 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
-The design is **not signed off**. The lane partition `hte_lane` is signed
-off on the current RTL (SIGNOFF PASS, runs/lane_signoff_5.rst, commit
-34574bc). The top `hte` has been taken once to GDS and through the sign-off
-command (A0 on the RTL of 90fc9a6, runs/top_route_4.rst): setup missed by
-173.6 ps at SS and hold by 16.7 ps at FF, with slew, scan-input buffer,
-crossing and gate-level-simulation failures, and DRC, LVS, IR, power,
-equivalence and the rest passing. The RTL changes, the constraints and the
-flow changes those findings called for are in, and the top on them has been
-built through global routing (A0: setup -22.8 ps, hold -2.8 ps, no
-overflow; runs/top_tree_4.rst) and, by the flow of commit 9c1f715, through
-detailed routing and extraction (setup -86.9 ps, hold -11.6 ps, 2 router
-markers; runs/top_route_5.rst), with no GDS or sign-off run of it. Every open
-item of the top is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The top `hte` has been taken to GDS twice
+and through the sign-off command once (A0 on the RTL of 90fc9a6,
+runs/top_route_4.rst). A0 on the RTL of ff88df9 was routed again by the
+committed flow and streamed to GDS (runs/top_route_6.rst): setup -94.5 ps at
+SS and hold -30.3 ps at FF, extracted, with 6 router markers at the notch's
+obstruction; its sign-off run was stopped by the machine's memory limit
+after lock, size, design, structure, bench, equivalence, coverage, RTL and
+gate-level simulation had passed, and a second run of the crossing, power
+and macro checks left one crossing open (the reg_clk scan chain's end into
+`scan_out[3]`). Every open item is listed in `signoff/pending` with its
+figure.
 
-The RTL was frozen at commit 90fc9a6. It has changed since at commits
-4198145 (the register bus takes two cycles each way, with the assertions
-that its multicycle paths rest on) and ff88df9 (the RTL assertions wait for
-the first reset), each for a reason from a report of the first routed top
-(runs/rtl_register_bus.rst). The RTL is frozen at ff88df9: later changes
-need a reason from a report, a review finding or a failing test, and are
-recorded in runs/.
+The RTL was frozen at commit 90fc9a6 and has changed since, each time for a
+reason from a report of a routed top: at 4198145 (the register bus takes
+two cycles each way, with the assertions that its multicycle paths rest on)
+and ff88df9 (the RTL assertions wait for the first reset), recorded in
+runs/rtl_register_bus.rst, and at 1968a7c (the lane's output stage is a
+two-entry queue whose registers alone take `eth_tready`, so that the lane
+can give the top more of the `ethL_tready` budget), recorded in
+runs/top_probe_6.rst and runs/lane_queue_1.rst. The RTL is frozen at
+1968a7c: later changes need a reason from a report, a review finding or a
+failing test, and are recorded in runs/.
+
+The lane on that RTL (flow of b54129a) passes every sign-off check but
+slack, where hold misses by 2.6 ps at TT from `eth_tready`, and the record
+of figures; the lane of ff88df9 had SIGNOFF PASS (runs/lane_signoff_5.rst).
+The top on that RTL has not been routed.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +27.7 ps, routed, SIGNOFF PASS | lane sign-off 5, 34574bc (RTL of ff88df9) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 -86.9 ps routed and extracted (flow of 9c1f715; -22.8 ps on its global route), -23.8 ps on the global route (flow of bacc2a7); B0 -50.6 ps on the global route (bacc2a7); first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_5.rst, runs/top_tree_4.rst; runs/top_route_4.rst, b9ce3ab |
-| hold at FF, top | 0 | current RTL: -11.6 ps routed (9c1f715), -32.2 ps on the global route (bacc2a7), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
-| hold at FF, lane | 0 | +5.3 ps | lane sign-off 5 |
-| scan shift, lane | 10 ns | setup WNS +5.14 ns | lane sign-off 5 |
+| core clock at SS 0.63 V 100 C, lane | 0.833 ns | current RTL: setup WNS +7.4 ps at sign-off; RTL of ff88df9: +27.7 ps, SIGNOFF PASS | runs/lane_queue_1.rst, b54129a; lane sign-off 5, 34574bc |
+| core clock at SS, top | 0.833 ns | current RTL: not routed; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
+| hold at FF, top | 0 | RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| hold, lane | 0 | current RTL: -2.6 ps at TT, -1.4 ps at FF, from `eth_tready`; RTL of ff88df9: +5.3 ps at FF | runs/lane_queue_1.rst; lane sign-off 5 |
+| scan shift, lane | 10 ns | setup WNS +5.43 ns | runs/lane_queue_1.rst |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 7.6% routed, top 3.5% on the global route | lane sign-off 5; top flow of bacc2a7 |
+| SLVT share, each level | 32% | lane 9.1% routed (current RTL), top 3.5% routed (RTL of ff88df9) | runs/lane_queue_1.rst; runs/top_route_6.rst |
 | plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
-| static IR drop, lane share | 1.0% | 0.167% | lane sign-off 5 |
-| DRC and LVS, lane | no marker beyond a stock block's | pass | lane sign-off 5 |
+| static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst |
+| DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst |
 | DRC and LVS, top | no marker beyond a stock block's | pass on the first routed A0 (DRC on 551 of 2,752 windows) | runs/top_route_4.rst |
 | static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
 | cells as placed, about 233,000 | information | 211,866: 8 x 19,922 (lane) + 52,490 (top); routed, first A0: 259,947 | make checks; runs/top_route_4.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
-| mutants, lane draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | lane sign-off 5 |
-| coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.4% (lane) | CI bench, 0985a32; lane sign-off 5 |
+| mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
+| coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
@@ -74,27 +80,49 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   draw, seed 2), an extra context-word SRAM read (lane draw), and, in the top
   draw of the frozen RTL, bit 0 of the checksum unit's payload sum reset to 1,
   which every frame's start clears before it is read (29 of 30 caught).
-- The lane's worst setup paths run from the synchronised reset to the
-  `eth_tuser` outputs (+31.3 ps in the flow's final report of the lane of
-  runs/lane_signoff_5.rst).
+- In the lane draw of the RTL of 1968a7c, `advance` stuck at 1 in the
+  window's `move[1]` survives: a beat steps into an empty window position
+  during a stall, so a frame can leave one cycle sooner after a stall, with
+  the same beats in the same order, which the interface leaves free. The
+  lane's mutant runs use the workload run alone, which has no back-pressure,
+  so a lane mutant that acts only in a stall is judged there without one.
+- The lane of the current RTL misses hold at its sign-off by 2.6 ps at TT
+  and 1.4 ps at FF from `eth_tready`, which now reaches the output queue's
+  registers one gate from the pin. The flow repairs hold at FF only, on
+  estimates whose wire capacitance is scaled by 1.15 at both corners, which
+  makes the fast corner's estimate slower than the extraction
+  (runs/lane_queue_1.rst).
 - The transit registers of lanes 5 to 7 are placed near the hubs rather than
   over their lanes, so the wire to those lanes' input registers is long; the
   placer pulls them there because the hubs sit next to the ingress ports.
-- The `ethL_tready` inputs have 60 ps in the top between the block's budget
-  and the lane's, which the 5% derates on the top's clock tree, not shared by
-  the reference register and the lane's pin, overrun. With the faster lane of
-  the current RTL they are the top's worst setup paths on the global route
-  (-22.8 ps, runs/top_tree_4.rst).
-- The global route's parasitic estimate is well below the extraction in the
-  top: on A0's first route the clock tree went from 774.5 ps to 903.5 ps, setup
-  from -136.5 to -173.8 ps and 434 pins over the slew limit
-  (runs/top_route_4.rst); on the route of the flow of 9c1f715 setup went from
-  -22.8 to -86.9 ps, now on the allocator-to-hub and hub-to-lane paths
-  (runs/top_route_5.rst). Slew is now repaired to 60% of the limit on the
-  global route; a setup margin there, or an estimate scaled to the
-  extraction, has not been tried.
-- Both A0 routes left 2 or 3 metal-spacing markers where wires pass the
-  notch's routing obstruction at x = 108 um, which no stage repairs yet.
+- Every port path of the top loses about 100 ps at SS and 60 ps at FF to
+  the 5% derates on its clock paths, which the reference register and the
+  capturing register or lane pin share without common-path credit
+  (runs/top_probe_6.rst). The `ethL_tready` inputs, which had 60 ps between
+  the block's budget and the lane's, missed by 22 to 51 ps on the global
+  route; the lane now takes 600 ps of that budget, not yet through a top
+  route. The input windows of `wlanP_tuser` (predecoded at the ingress
+  register) and of plain data inputs are left to hold repair, which chains
+  HB4xp67 cells and overshoots (three on `wlan0_tdata[67]`: hold +41 ps,
+  setup -10.9 ps).
+- The global route's parasitic estimate is below the extraction on long
+  nets: setup went from -136.5 to -173.8 ps on A0's first route, from -22.8
+  to -86.9 ps on the second and from -23.7 to -94.5 ps on the third, despite
+  slew repair to 60% of the limit (runs/top_route_6.rst). The estimates now
+  scale wire capacitance by 1.15, which the lane met (+9.3 ps extracted);
+  no top has been routed with it. A repair after detailed routing costs a
+  whole detailed route, since the router does not keep the other nets'
+  wires (runs/top_probe_6.rst).
+- Every A0 route left 2 to 6 metal-spacing markers where wires pass the
+  notch's routing obstruction at x = 108 um. The obstruction stands 0.2 um
+  beyond the leg's edge, so the router's wires in that strip lie outside the
+  outline. No stage repairs them.
+- B0's detailed route converges far more slowly than A0's (1,566 violations
+  after 11 iterations against 233) and was stopped in its 12th; its band is
+  shown for global routing only.
+- The reg_clk scan chain ends on whichever flop the placement puts last, and
+  `scan_out[3]` is timed against clk, so the sign-off finds an unlisted
+  crossing there; `scan_out[3]` is to be timed against reg_clk.
 - The register bus's two-cycle paths rest on two assertions that every bench
   run checks (`command_words_settled`, `lane_answer_settled`); no formal
   proof was run.
