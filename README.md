@@ -20,10 +20,12 @@ committed flow and streamed to GDS (runs/top_route_6.rst): setup -94.5 ps at
 SS and hold -30.3 ps at FF, extracted, with 6 router markers at the notch's
 obstruction; its sign-off run was stopped by the machine's memory limit
 after lock, size, design, structure, bench, equivalence, coverage, RTL and
-gate-level simulation had passed, and a second run of the crossing, power
-and macro checks left one crossing open (the reg_clk scan chain's end into
-`scan_out[3]`). Every open item is listed in `signoff/pending` with its
-figure.
+gate-level simulation had passed. A second run of the slack, electrical,
+crossing and clock checks read setup -94.5 ps at SS, hold -15.1 ps at FF
+and -57.4 ps in shift mode from the scan inputs, 141 pins over the slew
+limit, and one crossing open (the reg_clk scan chain's end into
+`scan_out[3]`); power and macros passed. Every open item is listed in
+`signoff/pending` with its figure.
 
 The RTL was frozen at commit 90fc9a6 and has changed since, each time for a
 reason from a report of a routed top: at 4198145 (the register bus takes
