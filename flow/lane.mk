@@ -146,7 +146,7 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place
 	@test -s $(LANE_DIR)/reports/4_place.png
 
 # The tree and later stages repair and report both corners.
-LANE_BACK_ENV = $(LANE_ENV) LANE_LIBS_FF='$(LANE_LIBS_FF)' LANE_SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
+LANE_BACK_ENV = $(LANE_ENV) LANE_LIBS_FF='$(LANE_LIBS_FF)' LANE_LIBS_TT='$(LANE_LIBS_TT)' LANE_SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
   LANE_HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS)
 
 $(LANE_DIR)/stamps/cts: FORCE $(LANE_DIR)/4_place.odb flow/lane/cts.tcl flow/lane/setup.tcl flow/scripts/stage.tcl flow/scripts/wire_rc.tcl

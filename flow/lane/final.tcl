@@ -15,13 +15,13 @@ write_verilog $lane_dir/6_final.v
 # all corners left the fast corner's hold a few ps off.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $lane_dir/6_final.spef
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   read_spef -corner $corner $lane_dir/6_final.spef
 }
 
 stage_report 6_final $lane_dir/6_final.odb 10
 set report [open $lane_dir/reports/6_final.txt a]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   foreach {label side} {wns_ps max worst_hold_ps min} {
     puts $report [format "%s_%s %.1f" $corner $label [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]]
   }
