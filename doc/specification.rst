@@ -978,21 +978,20 @@ Runs are named by their record in the project's run table.
      - Run
    * - ``hte_lane``
      - setup WNS, ``func`` at SS
-     - +7.4 ps (RTL of 1968a7c); +27.7 ps (RTL of ff88df9, SIGNOFF PASS)
-     - lane_queue_1; lane_signoff_5
+     - +9.2 ps
+     - lane_queue_1, run 6 (SIGNOFF PASS)
    * - ``hte_lane``
      - hold, ``func``
-     - -2.6 ps at TT, -1.4 ps at FF (RTL of 1968a7c, SIGNOFF FAIL); +5.3 ps
-       at FF (RTL of ff88df9)
-     - lane_queue_1; lane_signoff_5
+     - +5.5 ps at FF, +7.4 ps at TT
+     - lane_queue_1, run 6
    * - ``hte_lane``
      - setup WNS, ``shift``
-     - +5.43 ns
-     - lane_queue_1
+     - +5.40 ns
+     - lane_queue_1, run 6
    * - ``hte_lane``
      - static IR drop
-     - 0.210% (1.47 mV at 25.9 mW)
-     - lane_queue_1
+     - 0.210% (1.47 mV at 25.8 mW)
+     - lane_queue_1, run 6
    * - ``hte_lane``
      - DRC and LVS
      - pass

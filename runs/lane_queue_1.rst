@@ -87,6 +87,12 @@ Each a whole lane flow to the final stage with ``LANE_DIR`` of its own, at
      - +9.3 ps (``eth_tready`` to ``show1``)
      - +3.5 ps
      - 26,872
+   * - 6
+     - the scale at SS alone, hold repaired at TT and FF
+     - +4.5 ps
+     - +6.0 ps (``eth_tready`` to ``count[1]``)
+     - +5.5 ps (TT +16.7 ps)
+     - 26,948
 
 The outputs met their 500 ps budget from run 3 on. Runs 3 and 4 then
 missed on the buffer's read pointer and its fanout tree of 66, 111 and 49
@@ -121,3 +127,52 @@ on an estimate whose wire capacitance is scaled for both corners, and the
 sign-off's TT corner, with its longer clock path and so a larger share lost
 to the derates, is the worse. The scale is to apply to the slow corner only,
 with hold repaired at TT as well, in the next run.
+
+Run 6
+-----
+
+The flow now scales the wire capacitance at the slow corner alone and
+repairs hold at TT as well as FF (a27b054). ``signoff run
+signoff/hte_lane.toml -j 6 --record`` on ``build/hte_lane`` of that
+commit::
+
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  drc          3 of 3 items passed, 683 s
+    PASS  mutants      2 of 2 items passed, 742 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hte_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane sign-off 5 (old output stage)
+     - Run 5
+     - Run 6
+   * - setup at SS
+     - +27.7 ps
+     - +7.4 ps
+     - +9.2 ps
+   * - hold (worst corner)
+     - +5.3 ps
+     - -2.6 ps (TT)
+     - +5.5 ps (FF)
+   * - scan shift setup
+     - +5.14 ns
+     - +5.43 ns
+     - +5.40 ns
+   * - IR drop
+     - 0.167%
+     - 0.210%
+     - 0.210%
+   * - port skew
+     - 
+     - 32.8 ps
+     - 27.9 ps
+   * - cells as placed
+     - 25,064
+     - 26,872
+     - 26,948
+
+Mutants 29 of 30 and 19 of 20 in control logic, coverage 99.5% of lines
+and 98.3% of branches, DRC on 36 of 154 windows and LVS clean, 25.8 mW.

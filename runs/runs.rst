@@ -328,3 +328,13 @@ has its record beside this table.
      - not run
      - 13,377
      - lane_queue_1
+   * - lane with the output queue, scale at SS alone, hold at TT and FF (a27b054)
+     - ``hte_lane``
+     - GDS, SIGNOFF PASS
+     - +9.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 13,377
+     - lane_queue_1

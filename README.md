@@ -38,29 +38,28 @@ runs/top_probe_6.rst and runs/lane_queue_1.rst. The RTL is frozen at
 1968a7c: later changes need a reason from a report, a review finding or a
 failing test, and are recorded in runs/.
 
-The lane on that RTL (flow of b54129a) passes every sign-off check but
-slack, where hold misses by 2.6 ps at TT from `eth_tready`, and the record
-of figures; the lane of ff88df9 had SIGNOFF PASS (runs/lane_signoff_5.rst).
-The top on that RTL has not been routed.
+The lane partition `hte_lane` is signed off on that RTL (SIGNOFF PASS,
+runs/lane_queue_1.rst, flow of a27b054, figures in runs/signoff.csv). The
+top on that RTL has not been routed.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, lane | 0.833 ns | current RTL: setup WNS +7.4 ps at sign-off; RTL of ff88df9: +27.7 ps, SIGNOFF PASS | runs/lane_queue_1.rst, b54129a; lane sign-off 5, 34574bc |
+| core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
 | core clock at SS, top | 0.833 ns | current RTL: not routed; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
 | hold at FF, top | 0 | RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
-| hold, lane | 0 | current RTL: -2.6 ps at TT, -1.4 ps at FF, from `eth_tready`; RTL of ff88df9: +5.3 ps at FF | runs/lane_queue_1.rst; lane sign-off 5 |
-| scan shift, lane | 10 ns | setup WNS +5.43 ns | runs/lane_queue_1.rst |
+| hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
+| scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 9.1% routed (current RTL), top 3.5% routed (RTL of ff88df9) | runs/lane_queue_1.rst; runs/top_route_6.rst |
+| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst |
 | plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
-| static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst |
-| DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst |
-| DRC and LVS, top | no marker beyond a stock block's | pass on the first routed A0 (DRC on 551 of 2,752 windows) | runs/top_route_4.rst |
+| static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
+| DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
+| DRC and LVS, top | no marker beyond a stock block's | DRC pass on the second routed A0 (551 of 2,752 windows); LVS pass on the first | runs/top_route_6.rst; runs/top_route_4.rst |
 | static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
 | cells as placed, about 233,000 | information | 211,866: 8 x 19,922 (lane) + 52,490 (top); routed, first A0: 259,947 | make checks; runs/top_route_4.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
@@ -88,12 +87,12 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   the same beats in the same order, which the interface leaves free. The
   lane's mutant runs use the workload run alone, which has no back-pressure,
   so a lane mutant that acts only in a stall is judged there without one.
-- The lane of the current RTL misses hold at its sign-off by 2.6 ps at TT
-  and 1.4 ps at FF from `eth_tready`, which now reaches the output queue's
-  registers one gate from the pin. The flow repairs hold at FF only, on
-  estimates whose wire capacitance is scaled by 1.15 at both corners, which
-  makes the fast corner's estimate slower than the extraction
-  (runs/lane_queue_1.rst).
+- The lane's worst setup and hold paths now start at `eth_tready` (+6.0 ps
+  setup into the queue's count, extracted by the flow), which reaches the
+  output queue's registers one gate from the pin. The top scales the wire
+  capacitance of its estimates at both corners, which makes its fast
+  corner's estimate slower than the extraction; the lane scales the slow
+  corner alone since its hold missed at TT and FF (runs/lane_queue_1.rst).
 - The transit registers of lanes 5 to 7 are placed near the hubs rather than
   over their lanes, so the wire to those lanes' input registers is long; the
   placer pulls them there because the hubs sit next to the ingress ports.
