@@ -100,6 +100,14 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # the SoC holds the chain inputs low in functional operation
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# Each chain output counts from its own chain's clock, as in shift mode:
+# scan_out[3] ends the top's reg_clk chain.
+set_output_delay {*}$core 0 [get_ports {
+  scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]
+  scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]
+  scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay {*}$register 0 [get_ports {scan_out[3]}]
 # the chain outputs are not read in functional operation; shift mode times them
 set_false_path -to [get_ports {scan_out[*]}]

@@ -146,8 +146,11 @@ TOP_PAD_BUFFER := BUFx2_ASAP7_75t_L
 TOP_PAD_STEP_PS := 20
 TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 40
-TOP_SETUP_MARGIN_PS := 0
-TOP_HOLD_MARGIN_PS := 10
+# Setup is repaired with 10 ps in hand, as the lane's, for the rest of the
+# gap between the estimates and the extraction. Hold keeps 15 ps, as the
+# lane's: flat timing reads hold inside a block a few ps worse than alone.
+TOP_SETUP_MARGIN_PS := 10
+TOP_HOLD_MARGIN_PS := 15
 # Hold repair leaves paths with less setup slack than this alone. In A0's
 # first route it had put two HB4xp67 (139 and 161 ps at SS) and a fanout-8
 # BUFx2 on the wlan5_tuser inputs, on nets shared with setup-critical

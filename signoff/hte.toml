@@ -72,14 +72,6 @@ from = ["u_bridge_core.response_data", "u_bridge_core.response_error"]
 to = ["u_bridge_front.read_data", "u_bridge_front.error"]
 reason = "the response words are loaded a clk cycle before done and held until the next access; the register side takes them with the synchronised done"
 
-# scan_out[3] ends the reg_clk chain; the functional mode does not read it
-[[crossing]]
-scheme = "static"
-from = ["u_bridge_front.request_address"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is not read in functional operation, where scan_en holds the chains still"
-
 # the project's own checks, each shown failing on a planted bad input
 [[fault]]
 name = "broken_scan_chain"

@@ -17,7 +17,7 @@ set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The platform's clock wire is 51 ohm/um. The tree is routed on M4 to M7,
 # which M5's figure stands for.
-set_wire_rc -clock -layer M5
+clock_wire_rc
 
 proc um {value} {
   return [expr {int(round($value * $::dbu))}]
@@ -416,7 +416,7 @@ write_db $top_dir/5_1_tree.odb
 
 # Port budgets follow the tree from here, so the SDC is read again.
 read_sdc_strict $::env(TOP_SDC)
-set_wire_rc -clock -layer M5
+clock_wire_rc
 estimate_parasitics -placement
 report_tree $top_dir/reports/5_cts_tree.txt $tree_buffers
 puts [exec cat $top_dir/reports/5_cts_tree.txt]

@@ -4,7 +4,7 @@ source flow/top/load.tcl
 source flow/top/tree.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
-set_wire_rc -clock -layer M5
+clock_wire_rc
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # The kit has no antenna rules, so this only confirms that none are set.

@@ -2,7 +2,7 @@ set ::env(STAGE_INPUT) 5_route.odb
 set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/tree.tcl
-set_wire_rc -clock -layer M5
+clock_wire_rc
 
 check_all_placed
 check_supplies

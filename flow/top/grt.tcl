@@ -4,7 +4,7 @@ source flow/top/load.tcl
 source flow/top/tree.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
-set_wire_rc -clock -layer M5
+clock_wire_rc
 
 # scan_en is freed for the hold repair of the shift paths, as in the tree stage
 free_scan_enable_after_tree
@@ -27,12 +27,17 @@ global_route -start_incremental
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_congestion_design.rpt
 
+# Setup repair keeps the slew repair's buffers: in A0's route of the RTL of
+# ff88df9 this round removed 136 buffers, and the extraction then found 141
+# pins over the slew limit at SS, up to 556 ps. Slew is repaired again after
+# the hold round, whose delay cells drive the input windows' registers.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 free_hold_cells
 if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_route_congestion_timing.rpt

@@ -4,7 +4,7 @@ source flow/top/load.tcl
 source flow/top/tree.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
-set_wire_rc -clock -layer M5
+clock_wire_rc
 free_scan_enable_after_tree
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
@@ -23,6 +23,8 @@ free_hold_cells
 if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
+# slew again after the hold round, as in the first round
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_2_repair_congestion.rpt

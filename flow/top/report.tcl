@@ -180,6 +180,9 @@ proc stage_report {database {paths 0}} {
   puts $report [format "wns_ps %.1f" [worst_slack -max]]
   puts $report [format "tns_ps %.1f" [total_negative_slack -max]]
   puts $report [format "worst_hold_ps %.1f" [worst_slack -min]]
+  # pins over the slew and capacitance limits, at every corner loaded
+  puts $report [format "slew_violations %d" [sta::max_slew_violation_count]]
+  puts $report [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
   puts $report [vt_count]
   if {$paths} {
     puts $report "\nworst paths: slack_ps start end"

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/tree.tcl
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+clock_wire_rc
 
 # Every row gap is filled. Decaps are left out because their metal, placed
 # after routing, can break spacing to the wires.

@@ -57,6 +57,29 @@ proc free_scan_enable_after_tree {} {
   # Its setup is left to shift mode, whose 10 ns it meets: in the functional
   # cycle the tree to 14,000 pins would only cost buffers on a held pin.
   set_false_path -setup -from [get_ports scan_en]
+  free_scan_inputs
+}
+
+# The chain inputs are held low in functional operation, and shift mode times
+# them from their clock's mean register arrival with no minimum delay. They
+# are freed here with shift mode's minimum, so that their nets are buffered
+# and their hold repaired in the same rounds as the rest: A0's routed
+# database of the RTL of ff88df9 missed shift hold by 57.4 ps at SS from
+# scan_in[1], and its scan_in[33] buffer drove 187.8 fF against 184.3 fF.
+# Their setup is left to shift mode, as scan_en's. scan_in[3] feeds the
+# reg_clk chain.
+proc free_scan_inputs {} {
+  set inputs [get_ports {scan_in[*]}]
+  unset_case_analysis $inputs
+  set core_inputs {}
+  foreach port $inputs {
+    if {[get_full_name $port] ne {scan_in[3]}} {
+      lappend core_inputs $port
+    }
+  }
+  set_input_delay {*}[at_mean_arrival clk] 0 $core_inputs
+  set_input_delay {*}[at_mean_arrival reg_clk] 0 [get_ports {scan_in[3]}]
+  set_false_path -setup -from $inputs
 }
 
 # The hold buffers' own cells. The platform's delay cells (HB1xp67 to
