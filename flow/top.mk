@@ -147,14 +147,16 @@ TOP_PAD_STEP_PS := 20
 TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 40
 # Setup is repaired with 10 ps in hand, as the lane's, for the rest of the
-# gap between the estimates and the extraction. Hold keeps 10 ps: at 15 ps
+# gap between the estimates and the extraction. Hold keeps 15 ps. At 15 ps
 # A0 on the RTL of 1968a7c took 7,679 delay cells by its second global-route
-# round (5,361 on the RTL of ff88df9 at 10 ps), and its detailed route still
-# had 292 violations after 17 iterations (46 after 14 on ff88df9); from the
-# same placement, the tree stage at 10 ps ended with 2,296 fewer cells and
-# setup at -8.8 ps against -20.9 ps (runs/top_route_7.rst).
+# round (5,361 on the RTL of ff88df9 at 10 ps), and its detailed route
+# converged slowly. At 10 ps, from the same placement, the tree stage ended
+# with 2,296 fewer cells and setup at -8.8 ps against -20.9 ps, but the
+# global-route stage stopped: the hold round's incremental route failed on
+# wlan2_tuser[13] (GRT-0183, heap underflow in 3D maze routing) and the
+# closing incremental route with GRT-0171 (runs/top_route_7.rst).
 TOP_SETUP_MARGIN_PS := 10
-TOP_HOLD_MARGIN_PS := 10
+TOP_HOLD_MARGIN_PS := 15
 # Hold repair leaves paths with less setup slack than this alone. In A0's
 # first route it had put two HB4xp67 (139 and 161 ps at SS) and a fanout-8
 # BUFx2 on the wlan5_tuser inputs, on nets shared with setup-critical

@@ -338,3 +338,23 @@ has its record beside this table.
      - 0
      - 13,377
      - lane_queue_1
+   * - A0 on the RTL of 1968a7c, hold margin 15 ps (e7bdd72, 5_2 by 0825e9e)
+     - ``hte``
+     - global route; detailed route stopped in its 18th iteration
+     - -16.1
+     - -128.6
+     - -32.1
+     - 0
+     - 1,970 (router, iteration 18; 292 after the 17th)
+     - 193,593
+     - top_route_7
+   * - A0 on the RTL of 1968a7c, hold margin 10 ps, from the same placement
+     - ``hte``
+     - tree; global-route stage stopped (GRT-0183, GRT-0171)
+     - -8.8 (tree)
+     - -13.7 (tree)
+     - -22.9 (tree)
+     - 
+     - 
+     - 193,593
+     - top_route_7

@@ -16,15 +16,21 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 The design is **not signed off**. The top `hte` has been taken to GDS twice
 and through the sign-off command once (A0 on the RTL of 90fc9a6,
 runs/top_route_4.rst). A0 on the RTL of ff88df9 was routed again by the
-committed flow and streamed to GDS (runs/top_route_6.rst): setup -94.5 ps at
-SS and hold -30.3 ps at FF, extracted, with 6 router markers at the notch's
-obstruction; its sign-off run was stopped by the machine's memory limit
-after lock, size, design, structure, bench, equivalence, coverage, RTL and
-gate-level simulation had passed. A second run of the slack, electrical,
-crossing and clock checks read setup -94.5 ps at SS, hold -15.1 ps at FF
-and -57.4 ps in shift mode from the scan inputs, 141 pins over the slew
-limit, and one crossing open (the reg_clk scan chain's end into
-`scan_out[3]`); power and macros passed. Every open item is listed in
+flow of bacc2a7 and streamed to GDS (runs/top_route_6.rst): setup -94.5 ps
+at SS and hold -30.3 ps at FF, extracted, with 6 router markers at the
+notch's obstruction; its sign-off checks read setup -94.5 ps at SS, hold
+-15.1 ps at FF and -57.4 ps in shift mode from the scan inputs, 141 pins
+over the slew limit and one crossing open; DRC, power and macros passed.
+
+A0 on the current RTL (1968a7c) and lane reached the global route by the
+flow of 0825e9e with no overflow, setup -16.1 ps at SS and hold -32.1 ps at
+FF (the predecoded `wlanP_tuser` inputs), and no pin over the slew or
+capacitance limits (runs/top_route_7.rst). Its detailed route converged far
+more slowly than the route of ff88df9 and was stopped in its 18th iteration (292 violations after the 17th, 1,970 after the 18th, against 6 at the end of the route of ff88df9); a
+second run from the same placement at 10 ps of hold margin had 2,296 fewer
+cells and setup -8.8 ps after the tree, but its global-route stage stopped
+on a router error (GRT-0183, then GRT-0171), so the flow keeps 15 ps. No top on the
+current RTL has a GDS or a sign-off run. Every open item is listed in
 `signoff/pending` with its figure.
 
 The RTL was frozen at commit 90fc9a6 and has changed since, each time for a
@@ -40,28 +46,28 @@ failing test, and are recorded in runs/.
 
 The lane partition `hte_lane` is signed off on that RTL (SIGNOFF PASS,
 runs/lane_queue_1.rst, flow of a27b054, figures in runs/signoff.csv). The
-top on that RTL has not been routed.
+top on that RTL has been routed globally, not in detail.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: not routed; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
-| hold at FF, top | 0 | RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| core clock at SS, top | 0.833 ns | current RTL: A0 -16.1 ps on the global route (flow of 0825e9e), no detailed route finished; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_7.rst, e7bdd72 and 0825e9e; runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 -32.1 ps on the global route (0825e9e); RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst |
+| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9), 4.4% on the global route (current RTL) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst; runs/top_route_7.rst |
 | plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
 | static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, top | no marker beyond a stock block's | DRC pass on the second routed A0 (551 of 2,752 windows); LVS pass on the first | runs/top_route_6.rst; runs/top_route_4.rst |
 | static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
-| cells as placed, about 233,000 | information | 211,866: 8 x 19,922 (lane) + 52,490 (top); routed, first A0: 259,947 | make checks; runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 216,464: 8 x 20,351 (lane) + 53,656 (top), current RTL; routed, first A0: 259,947 | make check-cells on the placement of runs/top_route_7.rst (e7bdd72); runs/top_route_4.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
 | coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
@@ -89,41 +95,53 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   so a lane mutant that acts only in a stall is judged there without one.
 - The lane's worst setup and hold paths now start at `eth_tready` (+6.0 ps
   setup into the queue's count, extracted by the flow), which reaches the
-  output queue's registers one gate from the pin. The top scales the wire
-  capacitance of its estimates at both corners, which makes its fast
-  corner's estimate slower than the extraction; the lane scales the slow
-  corner alone since its hold missed at TT and FF (runs/lane_queue_1.rst).
+  output queue's registers one gate from the pin. Both levels scale the wire
+  capacitance of their estimates at the slow corner alone, since the lane's
+  hold missed at TT and FF when the fast corner was scaled as well
+  (runs/lane_queue_1.rst).
 - The transit registers of lanes 5 to 7 are placed near the hubs rather than
   over their lanes, so the wire to those lanes' input registers is long; the
   placer pulls them there because the hubs sit next to the ingress ports.
 - Every port path of the top loses about 100 ps at SS and 60 ps at FF to
   the 5% derates on its clock paths, which the reference register and the
   capturing register or lane pin share without common-path credit
-  (runs/top_probe_6.rst). The `ethL_tready` inputs, which had 60 ps between
-  the block's budget and the lane's, missed by 22 to 51 ps on the global
-  route; the lane now takes 600 ps of that budget, not yet through a top
-  route. The input windows of `wlanP_tuser` (predecoded at the ingress
-  register) and of plain data inputs are left to hold repair, which chains
-  HB4xp67 cells and overshoots (three on `wlan0_tdata[67]`: hold +41 ps,
-  setup -10.9 ps).
+  (runs/top_probe_6.rst). With the lane taking 600 ps of the `ethL_tready`
+  budget, those pins had 110 to 123 ps of setup after the tree of A0 on the
+  current RTL and missed hold at FF by 20 to 28 ps, since the lane's view
+  asks 111 ps of hold there; `repair_timing` puts no buffer in front of a
+  lane pin, so the flow puts one delay cell there, chosen on placement
+  estimates, which left -5.7 to -9.3 ps of setup on the global route
+  (runs/top_route_7.rst). The input windows of `wlanP_tuser` (predecoded at
+  the ingress register, so that each bit reaches 16 lookup registers through
+  a decoder) missed hold by up to 32.1 ps at FF on that global route, and no
+  hold round closes them; registering the station raw and decoding it after
+  would widen the window, at the cost of the table lookup's cycle. Hold
+  repair puts about 1,300 delay cells on input port nets, between the port
+  and its BUFx4, most of them along the notch's edges; one such cell drove a
+  27 fF wire at 635 ps of slew (-210.5 ps of setup) until the second round
+  resized around it.
 - The global route's parasitic estimate is below the extraction on long
   nets: setup went from -136.5 to -173.8 ps on A0's first route, from -22.8
   to -86.9 ps on the second and from -23.7 to -94.5 ps on the third, despite
   slew repair to 60% of the limit (runs/top_route_6.rst). The estimates now
-  scale wire capacitance by 1.15, which the lane met (+9.3 ps extracted);
-  no top has been routed with it. A repair after detailed routing costs a
+  scale wire capacitance by 1.15 at SS, which the lane met (+9.3 ps
+  extracted); no top has been extracted with it. A repair after detailed routing costs a
   whole detailed route, since the router does not keep the other nets'
   wires (runs/top_probe_6.rst).
 - Every A0 route left 2 to 6 metal-spacing markers where wires pass the
   notch's routing obstruction at x = 108 um. The obstruction stands 0.2 um
   beyond the leg's edge, so the router's wires in that strip lie outside the
   outline. No stage repairs them.
-- B0's detailed route converges far more slowly than A0's (1,566 violations
-  after 11 iterations against 233) and was stopped in its 12th; its band is
-  shown for global routing only.
-- The reg_clk scan chain ends on whichever flop the placement puts last, and
-  `scan_out[3]` is timed against clk, so the sign-off finds an unlisted
-  crossing there; `scan_out[3]` is to be timed against reg_clk.
+- B0's detailed route on the RTL of ff88df9 converged far more slowly than
+  A0's (1,566 violations after 11 iterations against 233) and was stopped
+  in its 12th; its band is shown for global routing only. A0's detailed
+  route on the current RTL (hold margin 15 ps, 7,679 delay cells) converged
+  slowly too: 1,905 violations after 11 iterations, 292 after 17 and 1,970 after the 18th, where it was stopped
+  (runs/top_route_7.rst); the cause is not established.
+- The reg_clk scan chain ends on whichever flop the placement puts last.
+  `scan_out[3]` is now timed against reg_clk in the functional SDC and the
+  static crossing entry that named a flop is gone; the crossing check has
+  not been run on a netlist since.
 - The register bus's two-cycle paths rest on two assertions that every bench
   run checks (`command_words_settled`, `lane_answer_settled`); no formal
   proof was run.
