@@ -358,3 +358,13 @@ has its record beside this table.
      - 
      - 193,593
      - top_route_7
+   * - B0 on the RTL of 1968a7c, hold margin 15 ps (0825e9e)
+     - ``hte_b0``
+     - first global-route stage
+     - -191.2
+     - -20,791.8
+     - -32.1
+     - 0
+     - 
+     - 181,875
+     - top_route_7

@@ -207,3 +207,14 @@ from ``4_place.odb`` (the same placement), while the route above ran.
 The committed flow keeps 15 ps (``flow/top.mk``): at 10 ps the global-route
 stage does not finish on this placement. The cause of the router's error
 was not looked into.
+
+B0 on the same RTL
+------------------
+
+``make top-grt REV=B0 THREADS=3`` on commit 0825e9e, beside the runs above.
+Tree stage: setup -1.5 ps, hold -34.3 ps. First global-route stage
+(``5_1_grt``): no overflow, 13.32% of the tracks (16,807,448) in use,
+setup -191.2 ps (``steer[3].u_allocator/select[6]`` into the hub, and
+``port[7].u_ingress/head_user[3]`` into the hubs), TNS -20,791.8 ps, hold
+-32.1 ps, 162 slew pins over, 69,119 cells in the top. Its second round was
+still running when the session's runs were stopped; no detailed route.

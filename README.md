@@ -134,7 +134,9 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   outline. No stage repairs them.
 - B0's detailed route on the RTL of ff88df9 converged far more slowly than
   A0's (1,566 violations after 11 iterations against 233) and was stopped
-  in its 12th; its band is shown for global routing only. A0's detailed
+  in its 12th; its band is shown for global routing only. On the current
+  RTL B0 reached its first global-route stage with no overflow (13.32% of
+  the tracks) at setup -191.2 ps (runs/top_route_7.rst). A0's detailed
   route on the current RTL (hold margin 15 ps, 7,679 delay cells) converged
   slowly too: 1,905 violations after 11 iterations, 292 after 17 and 1,970 after the 18th, where it was stopped
   (runs/top_route_7.rst); the cause is not established.
