@@ -74,13 +74,13 @@ $(TOP_LANE_LEF): FORCE
 TOP_LANE_VIEWS := $(TOP_A0_DIR)/lane/views.sha
 $(TOP_LANE_VIEWS): $(TOP_LANE_LEF) ;
 
-TOP_DENSITY := 0.60
+TOP_DENSITY ?= 0.60
 TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LEFS='$(TOP_LEFS)' \
   TOP_SDC=$(TOP_SDC) TOP_DENSITY=$(TOP_DENSITY) TOP_DONT_USE='$(TOP_DONT_USE)'
 TOP_LIBS_FF := $(call asap7_libs,FF)
 TOP_BACK_ENV = $(TOP_ENV) TOP_LIBS_FF='$(TOP_LIBS_FF)' TOP_LANE_LIB_FF='$(TOP_LANE_LIB_FF)' \
   TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_HOLD_SETUP_MARGIN_PS=$(TOP_HOLD_SETUP_MARGIN_PS) \
-  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_HOLD_CELL_PAD_SITES=$(TOP_HOLD_CELL_PAD_SITES)
 # a stage's log is kept, and its tail shown when it fails
 top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
@@ -165,6 +165,7 @@ TOP_HOLD_MARGIN_PS := 15
 # left the wlan7_tuser inputs 30.7 ps short of hold after the tree.
 TOP_HOLD_SETUP_MARGIN_PS := 30
 TOP_HOLD_BUFFER_PERCENT := 20
+TOP_HOLD_CELL_PAD_SITES ?= 0
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
 .PHONY: top-cts top-grt top-droute top-route top-final
@@ -178,7 +179,7 @@ $(TOP_LANE_LIB_FF): $(TOP_LANE_LEF) ;
 
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb $(TOP_LANE_LIB_FF) flow/top/cts.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_CTS_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_STEP_PS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_SETUP_MARGIN_PS) \
-	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELL_PAD_SITES))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	@$(call top_back_run,TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
@@ -209,7 +210,7 @@ TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 # global route with repair on its parasitics, judged before detailed route
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/5_cts.odb flow/top/grt.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELL_PAD_SITES))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -219,7 +220,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 # a second setup round that keeps the hold buffers, on the global route
 $(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELL_PAD_SITES))
 
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \

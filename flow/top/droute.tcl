@@ -18,7 +18,10 @@ set options {}
 if {$::env(TOP_DROUTE_END_ITER) ne ""} {
   lappend options -droute_end_iter $::env(TOP_DROUTE_END_ITER)
 }
-detailed_route -output_drc $top_dir/reports/5_route_drc.rpt -verbose 1 {*}$options
+# The markers are written after every iteration as well (5_route_drc.rpt-N),
+# so that a slow route's hot regions can be read while it runs
+# (flow/scripts/drc_hotspots.py).
+detailed_route -output_drc $top_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$options
 write_db $top_dir/5_3_droute.odb
 # Violations left by the router are counted here and judged by the sign-off's
 # routing check, so that a full pass still reaches GDS.

@@ -88,4 +88,32 @@ proc free_scan_inputs {} {
 # several BUFx2 (the first tree's repair ran out at 7,037 BUFx2, RSZ-0060).
 proc free_hold_cells {} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  pad_hold_cells
+}
+
+# Sites of padding on each side of every delay cell in the legalisations that
+# follow (TOP_HOLD_CELL_PAD_SITES, 0 for none). The detailed route of A0 on
+# the RTL of 1968a7c converged slowly where hold repair had packed delay cells
+# into the ingress regions (runs/top_route_7.rst).
+proc pad_hold_cells {} {
+  set sites 0
+  if {[info exists ::env(TOP_HOLD_CELL_PAD_SITES)]} {
+    set sites $::env(TOP_HOLD_CELL_PAD_SITES)
+  }
+  if {$sites <= 0} {
+    return
+  }
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match {HB*xp67_ASAP7_75t_[LR]} [$master getName]]} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  if {![llength $masters]} {
+    fail "pad_hold_cells: no delay cell master found"
+  }
+  set_placement_padding -masters $masters -left $sites -right $sites
+  puts "hold cell padding: $sites sites each side on [llength $masters] masters"
 }
