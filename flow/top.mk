@@ -74,7 +74,13 @@ $(TOP_LANE_LEF): FORCE
 TOP_LANE_VIEWS := $(TOP_A0_DIR)/lane/views.sha
 $(TOP_LANE_VIEWS): $(TOP_LANE_LEF) ;
 
-TOP_DENSITY ?= 0.60
+# Placement density. At 0.60 the placement's densest 10 um bins held 0.55
+# of cell area and, after the tree's delay cells, up to 0.94 (43 bins over
+# 0.60), and the detailed route of A0 on the RTL of 1968a7c converged slowly;
+# at 0.50, with the same hold margin, 5 bins over 0.60 with the densest at
+# 0.71 after the tree, and the router's first iteration left 46,895
+# violations against 57,374 (runs/top_route_8.rst).
+TOP_DENSITY ?= 0.50
 TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LEFS='$(TOP_LEFS)' \
   TOP_SDC=$(TOP_SDC) TOP_DENSITY=$(TOP_DENSITY) TOP_DONT_USE='$(TOP_DONT_USE)'
 TOP_LIBS_FF := $(call asap7_libs,FF)
@@ -147,16 +153,17 @@ TOP_PAD_STEP_PS := 20
 TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 40
 # Setup is repaired with 10 ps in hand, as the lane's, for the rest of the
-# gap between the estimates and the extraction. Hold keeps 15 ps. At 15 ps
+# gap between the estimates and the extraction. Hold keeps 10 ps. At 15 ps
 # A0 on the RTL of 1968a7c took 7,679 delay cells by its second global-route
 # round (5,361 on the RTL of ff88df9 at 10 ps), and its detailed route
-# converged slowly. At 10 ps, from the same placement, the tree stage ended
-# with 2,296 fewer cells and setup at -8.8 ps against -20.9 ps, but the
-# global-route stage stopped: the hold round's incremental route failed on
-# wlan2_tuser[13] (GRT-0183, heap underflow in 3D maze routing) and the
-# closing incremental route with GRT-0171 (runs/top_route_7.rst).
+# converged slowly. At 10 ps on the placement of density 0.60 the global-route
+# stage stopped on router errors (GRT-0183 in the hold round's incremental
+# route, then GRT-0171; runs/top_route_7.rst); on the placement of density
+# 0.50 it finished, with 5,402 delay cells against 8,008 at 15 ps, setup
+# -9.4 ps against -0.5 ps and hold -31.2 ps against -53.0 ps
+# (runs/top_route_8.rst).
 TOP_SETUP_MARGIN_PS := 10
-TOP_HOLD_MARGIN_PS := 15
+TOP_HOLD_MARGIN_PS := 10
 # Hold repair leaves paths with less setup slack than this alone. In A0's
 # first route it had put two HB4xp67 (139 and 161 ps at SS) and a fanout-8
 # BUFx2 on the wlan5_tuser inputs, on nets shared with setup-critical
@@ -165,7 +172,9 @@ TOP_HOLD_MARGIN_PS := 15
 # left the wlan7_tuser inputs 30.7 ps short of hold after the tree.
 TOP_HOLD_SETUP_MARGIN_PS := 30
 TOP_HOLD_BUFFER_PERCENT := 20
-TOP_HOLD_CELL_PAD_SITES ?= 0
+# sites of padding on each side of a delay cell in the legalisations after
+# hold repair (flow/top/tree.tcl)
+TOP_HOLD_CELL_PAD_SITES ?= 1
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
 .PHONY: top-cts top-grt top-droute top-route top-final
