@@ -368,3 +368,23 @@ has its record beside this table.
      - 
      - 181,875
      - top_route_7
+   * - A0 on the RTL of 1968a7c, density 0.50, padded delay cells, hold margin 15 ps (run B, 91bc4c6)
+     - ``hte``
+     - global route; detailed route stopped in its 3rd iteration
+     - -0.5
+     - -0.5
+     - -53.0 (SS), -43.0 (FF)
+     - 0
+     - 46,895 after the 1st iteration
+     - 193,593
+     - top_route_8
+   * - A0 on the RTL of 1968a7c, density 0.50, padded delay cells, hold margin 10 ps (run C, settings of fc35bc5)
+     - ``hte``
+     - global route; detailed route stopped in its 2nd iteration
+     - -9.4
+     - -16.2
+     - -31.2
+     - 0
+     - 45,168 after the 1st iteration
+     - 193,593
+     - top_route_8

@@ -26,12 +26,18 @@ A0 on the current RTL (1968a7c) and lane reached the global route by the
 flow of 0825e9e with no overflow, setup -16.1 ps at SS and hold -32.1 ps at
 FF (the predecoded `wlanP_tuser` inputs), and no pin over the slew or
 capacitance limits (runs/top_route_7.rst). Its detailed route converged far
-more slowly than the route of ff88df9 and was stopped in its 18th iteration (292 violations after the 17th, 1,970 after the 18th, against 6 at the end of the route of ff88df9); a
-second run from the same placement at 10 ps of hold margin had 2,296 fewer
-cells and setup -8.8 ps after the tree, but its global-route stage stopped
-on a router error (GRT-0183, then GRT-0171), so the flow keeps 15 ps. No top on the
-current RTL has a GDS or a sign-off run. Every open item is listed in
-`signoff/pending` with its figure.
+more slowly than the route of ff88df9 and was stopped in its 18th
+iteration (292 violations after the 17th, 1,970 after the 18th, against 6
+at the end of the route of ff88df9). The top's placement was then spread
+(density 0.50 in place of 0.60) and its delay cells padded by a site on
+each side (runs/top_route_8.rst): after the tree the densest 10 um bin held
+0.71 of cell area against 0.94, and the detailed route's first iteration
+left 46,895 violations against 57,374. With hold repaired to 10 ps, which
+now passes the global-route stage, A0 reached the global route with setup
+-9.4 ps at SS, hold -31.2 ps and 5,402 delay cells (8,008 at 15 ps); these
+are the flow's settings from fc35bc5 on. No detailed route of the
+top on the current RTL has finished, so none has a GDS or a sign-off run.
+Every open item is listed in `signoff/pending` with its figure.
 
 The RTL was frozen at commit 90fc9a6 and has changed since, each time for a
 reason from a report of a routed top: at 4198145 (the register bus takes
@@ -45,29 +51,31 @@ runs/top_probe_6.rst and runs/lane_queue_1.rst. The RTL is frozen at
 failing test, and are recorded in runs/.
 
 The lane partition `hte_lane` is signed off on that RTL (SIGNOFF PASS,
-runs/lane_queue_1.rst, flow of a27b054, figures in runs/signoff.csv). The
-top on that RTL has been routed globally, not in detail.
+runs/lane_queue_1.rst, flow of a27b054, figures in runs/signoff.csv), and
+again, with the same slack, after a rebuild from the committed files on a
+new build machine (runs/top_route_8.rst). The top on that RTL has been
+routed globally, not in detail.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 -16.1 ps on the global route (flow of 0825e9e), no detailed route finished; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_7.rst, e7bdd72 and 0825e9e; runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
-| hold at FF, top | 0 | current RTL: A0 -32.1 ps on the global route (0825e9e); RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| core clock at SS, top | 0.833 ns | current RTL: A0 -9.4 ps on the global route by the flow of fc35bc5 (run C), -16.1 ps by the flow of 0825e9e, no detailed route finished; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_8.rst, 91bc4c6 (settings of fc35bc5); runs/top_route_7.rst, e7bdd72 and 0825e9e; runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 -31.2 ps on the global route (run C of runs/top_route_8.rst, settings of fc35bc5), -32.1 ps (0825e9e); RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9), 4.4% on the global route (current RTL) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst; runs/top_route_7.rst |
+| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9), 5.2% on the global route (current RTL, settings of fc35bc5) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst; runs/top_route_8.rst |
 | plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
 | static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, top | no marker beyond a stock block's | DRC pass on the second routed A0 (551 of 2,752 windows); LVS pass on the first | runs/top_route_6.rst; runs/top_route_4.rst |
 | static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
-| cells as placed, about 233,000 | information | 216,464: 8 x 20,351 (lane) + 53,656 (top), current RTL; routed, first A0: 259,947 | make check-cells on the placement of runs/top_route_7.rst (e7bdd72); runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed, first A0: 259,947 | make check-cells on the placement of runs/top_route_8.rst (91bc4c6, density 0.50); runs/top_route_4.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
 | coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
@@ -138,8 +146,19 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   RTL B0 reached its first global-route stage with no overflow (13.32% of
   the tracks) at setup -191.2 ps (runs/top_route_7.rst). A0's detailed
   route on the current RTL (hold margin 15 ps, 7,679 delay cells) converged
-  slowly too: 1,905 violations after 11 iterations, 292 after 17 and 1,970 after the 18th, where it was stopped
-  (runs/top_route_7.rst); the cause is not established.
+  slowly too: 1,905 violations after 11 iterations, 292 after 17 and 1,970
+  after the 18th, where it was stopped (runs/top_route_7.rst). The crowding
+  of its placement after hold repair is the cause that the flow now acts on
+  (density 0.50, padded delay cells; runs/top_route_8.rst), judged only on
+  the router's first iterations; the delay cells along the notch's west
+  edge (about 200 in each 10 um bin) and the station table's gated clock
+  branches stay where they were. B0 has not been run with these settings.
+- The station inputs' windows at the ingress registers: with the placement
+  at density 0.50 and hold repaired to 15 ps, hold at `wlan5_tuser[2]` was
+  -43.0 ps at FF and -53.0 ps at SS on the global route, where the
+  capturing flop's clock arrives 69.6 ps after the input's reference flop
+  at the derates, with -0.5 ps of setup on the same inputs' lookup
+  registers (runs/top_route_8.rst, run B).
 - The reg_clk scan chain ends on whichever flop the placement puts last.
   `scan_out[3]` is now timed against reg_clk in the functional SDC and the
   static crossing entry that named a flop is gone; the crossing check has
