@@ -193,7 +193,7 @@ the RTL before the output queue, at 8 threads)::
 
 B's first iteration took 38 minutes at 8 threads and its second 41; C's
 first took about an hour at 6 threads. Both routes were stopped (B in its third
-iteration, C in its second) so that the session's results could be
+iteration, C in its second) so that these results could be
 committed; neither wrote a database.
 
 The markers after B's second iteration, binned by
