@@ -177,10 +177,11 @@ TOP_HOLD_BUFFER_PERCENT := 20
 TOP_HOLD_CELL_PAD_SITES ?= 1
 top_back_run = $(TOP_BACK_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: top-cts top-grt top-droute top-route top-final
+.PHONY: top-cts top-grt top-droute top-eco top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
 top-grt: $(TOP_DIR)/5_2_repair.odb
 top-droute: $(TOP_DIR)/5_3_droute.odb
+top-eco: $(TOP_DIR)/5_4_eco.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.gds
 
@@ -249,8 +250,19 @@ $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
 	  TOP_DROUTE_END_ITER='$(TOP_DROUTE_END_ITER)' STAGE=5_3_droute $(OPENROAD_RUN) flow/top/droute.tcl,5_3_droute)
 	@cat $(TOP_DIR)/reports/5_route_violations.txt
 
+# Timing ECO on the detailed route (flow/top/eco.tcl, flow/scripts/eco.tcl):
+# setup repaired against the route's extraction by threshold swaps alone,
+# which change no wire.
+TOP_ECO_SETUP_MARGIN_PS := 5
+$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS))
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp
+	@$(call top_back_run,TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) STAGE=5_4_eco $(OPENROAD_RUN) flow/top/eco.tcl,5_4_eco)
+	@cat $(TOP_DIR)/reports/5_4_eco_round.txt
+
 # fill
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_4_eco.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_FILL_CELLS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp

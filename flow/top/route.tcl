@@ -1,4 +1,4 @@
-set ::env(STAGE_INPUT) 5_3_droute.odb
+set ::env(STAGE_INPUT) 5_4_eco.odb
 set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/tree.tcl

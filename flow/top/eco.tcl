@@ -1,0 +1,27 @@
+# Timing ECO on the top's detailed route (flow/scripts/eco.tcl): setup
+# repaired on the extraction by threshold swaps alone, which change no wire.
+# Timed in the repair's own view: scan_en as an input of both clocks, as in
+# every repair stage of this flow.
+set ::env(STAGE_INPUT) 5_3_droute.odb
+set ::clock_tree_built 1
+source flow/top/load.tcl
+source flow/top/tree.tcl
+source flow/scripts/eco.tcl
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
+clock_wire_rc
+free_scan_enable_after_tree
+eco_round $top_dir 5_4_eco [dict create corners {ss ff} setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)]
+
+global_connect
+check_all_placed
+check_supplies
+check_lanes
+write_db $top_dir/5_4_eco.odb
+
+set_case_analysis 0 [get_ports scan_en]
+stage_report $top_dir/5_4_eco.odb 10
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $top_dir/reports/5_4_eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -scenes ff -format full_clock_expanded -digits 1 \
+  > $top_dir/reports/5_4_eco_hold.txt

@@ -133,9 +133,14 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   to -86.9 ps on the second and from -23.7 to -94.5 ps on the third, despite
   slew repair to 60% of the limit (runs/top_route_6.rst). The estimates now
   scale wire capacitance by 1.15 at SS, which the lane met (+9.3 ps
-  extracted); no top has been extracted with it. A repair after detailed routing costs a
-  whole detailed route, since the router does not keep the other nets'
-  wires (runs/top_probe_6.rst).
+  extracted); no top has been extracted with it. A repair after detailed routing that adds
+  cells costs a whole detailed route, since the router does not keep the
+  other nets' wires (runs/top_probe_6.rst; on the lane, 772 rerouted nets
+  gave 714,801 violations at 80% of the first iteration). The ECO stage
+  after the detailed route (`top-eco`, flow/scripts/eco.tcl) therefore
+  repairs setup on the extraction by threshold swaps alone, which keep every
+  wire, undoes them if hold gets worse than before and below zero, and
+  leaves hold misses to the stages before routing.
 - Every A0 route left 2 to 6 metal-spacing markers where wires pass the
   notch's routing obstruction at x = 108 um. The obstruction stands 0.2 um
   beyond the leg's edge, so the router's wires in that strip lie outside the
@@ -177,7 +182,7 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 
     make ci          # the CI test: bench, coverage and mutants, the lane through global placement, early sign-off
     make lane-final  # the lane to GDS (lane-abstract writes its views)
-    make top-final   # the top to GDS through top-place, top-cts, top-grt, top-droute and top-route (REV=B0 for the B0 outline)
+    make top-final   # the top to GDS through top-place, top-cts, top-grt, top-droute, top-eco and top-route (REV=B0 for the B0 outline)
     make top-grt-probe PROBE_INPUT=5_cts.odb PROBE_ADJUSTMENT="M2-M7 0.15"   # a global route that writes nothing back
     make top-query QUERY=script.tcl QUERY_INPUT=5_cts.odb                     # an own script on a stage's database
     make signoff     # every level to GDS, the sign-off command on each, the project's own checks
