@@ -254,12 +254,14 @@ $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
 # setup repaired against the route's extraction by threshold swaps alone,
 # which change no wire.
 TOP_ECO_SETUP_MARGIN_PS := 5
-$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
+$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_apply.py flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS))
 
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp
 	@$(call top_back_run,TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) STAGE=5_4_eco $(OPENROAD_RUN) flow/top/eco.tcl,5_4_eco)
 	@cat $(TOP_DIR)/reports/5_4_eco_round.txt
+	@$(call top_run,$(PYTHON_ODB) flow/scripts/eco_apply.py $(TOP_DIR)/5_3_droute.odb $(TOP_DIR)/5_4_eco_swaps.txt $@,5_4_eco_apply)
+	@tail -1 $(TOP_DIR)/logs/5_4_eco_apply.log
 
 # fill
 $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_4_eco.odb flow/top/route.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE

@@ -5,7 +5,18 @@
 # library's low, regular and super-low threshold cells has one outline and one
 # set of pin shapes, so a swap keeps every wire and needs only a new GDS. No
 # cell is added, moved or resized to another footprint; the round fails if one
-# is, or if a swapped cell's outline or pins differ.
+# is, or if a swapped cell's outline, pins or metal obstructions differ.
+#
+# The round only chooses the swaps and writes them to DIR/NAME_swaps.txt;
+# flow/scripts/eco_apply.py makes them on the routed database in a session of
+# its own, where no router watches the cells. In this session the resizer
+# has the global router update the nets of each swapped cell, which destroys
+# their wires (53 nets were left without a wire on the top when this
+# session's database was written), and a swap with no route loaded crashed
+# the router (GRouteDbCbk::instItermsDirty), so the incremental route is
+# opened first. The figures after the swaps are timed here with those nets on
+# the global route's estimate; the final stage's extraction is the figure
+# that counts.
 #
 # Hold misses need delay cells, and so new wires. A trial round that
 # legalised new cells alone, destroyed the wires of their nets (772 nets on
@@ -16,8 +27,8 @@
 #
 # The design, its views and constraints are loaded by the caller.
 # Options (a dict): corners (each one loaded, ss and ff among them),
-# setup_margin (ps). Writes DIR/reports/NAME_round.txt and returns the
-# number of cells swapped.
+# setup_margin (ps). Writes DIR/reports/NAME_round.txt and DIR/NAME_swaps.txt
+# and returns the number of cells swapped.
 
 proc eco_read_extraction {spef corners} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -80,17 +91,12 @@ proc eco_round {dir name options} {
   flush $report
   set cells_before [eco_cells]
 
-  # The global router watches every cell change once a route is loaded, and
-  # a swap with no route loaded crashed it (GRouteDbCbk::instItermsDirty).
-  # The incremental route is opened and closed around the repair; its guides
-  # may change, the wires do not.
   global_route -start_incremental
   if {[catch {repair_timing -setup -setup_margin [dict get $options setup_margin] -repair_tns 100 -sequence vt_swap \
       -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp} message]} {
     puts "WARNING: setup repair stopped: $message"
     puts $report "setup repair stopped: $message"
   }
-  global_route -end_incremental
 
   # Every cell is where it was, and each changed one is the same cell in
   # another threshold flavour, outline and pins alike.
@@ -125,19 +131,27 @@ proc eco_round {dir name options} {
   # below its figure before, every swap is undone.
   lassign [eco_slacks] setup_ss_now hold_ff_now hold_ss_now
   if {($hold_ff_now < 0 && $hold_ff_now < $hold_ff) || ($hold_ss_now < 0 && $hold_ss_now < $hold_ss)} {
-    global_route -start_incremental
     dict for {cell was} $cells_before {
       set inst [$block findInst $cell]
       if {[[$inst getMaster] getName] ne [lindex $was 0]} {
         $inst swapMaster [$db findMaster [lindex $was 0]]
       }
     }
-    global_route -end_incremental
     puts $report "swaps undone: hold went to $hold_ff_now ps at ff and $hold_ss_now ps at ss"
     set swapped 0
   }
+  # the swaps, for eco_apply.py
+  set swaps [open $dir/${name}_swaps.txt w]
+  dict for {cell was} $cells_before {
+    set master [[[$block findInst $cell] getMaster] getName]
+    if {$master ne [lindex $was 0]} {
+      puts $swaps "$cell [lindex $was 0] $master"
+    }
+  }
+  close $swaps
+
   lassign [eco_slacks] setup_ss hold_ff hold_ss
-  puts $report "after setup_ss_ps $setup_ss hold_ff_ps $hold_ff hold_ss_ps $hold_ss"
+  puts $report "after (swapped cells' nets estimated) setup_ss_ps $setup_ss hold_ff_ps $hold_ff hold_ss_ps $hold_ss"
   puts $report "after slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]"
   close $report
   file delete $dir/${name}.spef

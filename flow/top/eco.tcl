@@ -1,7 +1,9 @@
 # Timing ECO on the top's detailed route (flow/scripts/eco.tcl): setup
-# repaired on the extraction by threshold swaps alone, which change no wire.
-# Timed in the repair's own view: scan_en as an input of both clocks, as in
-# every repair stage of this flow.
+# repaired on the route's extraction by threshold swaps alone, which change
+# no wire. This session chooses the swaps and writes them to
+# 5_4_eco_swaps.txt; flow/scripts/eco_apply.py makes them on
+# 5_3_droute.odb and writes 5_4_eco.odb. Timed in the repair's own view:
+# scan_en as an input of both clocks, as in every repair stage of this flow.
 set ::env(STAGE_INPUT) 5_3_droute.odb
 set ::clock_tree_built 1
 source flow/top/load.tcl
@@ -13,14 +15,9 @@ clock_wire_rc
 free_scan_enable_after_tree
 eco_round $top_dir 5_4_eco [dict create corners {ss ff} setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)]
 
-global_connect
-check_all_placed
-check_supplies
-check_lanes
-write_db $top_dir/5_4_eco.odb
-
+# the session's own figures, with the swapped cells' nets on the global
+# route's estimate; this session's database is not written
 set_case_analysis 0 [get_ports scan_en]
-stage_report $top_dir/5_4_eco.odb 10
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
   > $top_dir/reports/5_4_eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -scenes ff -format full_clock_expanded -digits 1 \
