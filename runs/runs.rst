@@ -388,3 +388,13 @@ has its record beside this table.
      - 45,168 after the 1st iteration
      - 193,593
      - top_route_8
+   * - A0 on the RTL of 1968a7c, routed with the ECO stage (settings of fc35bc5, 2bc4c45)
+     - ``hte``
+     - GDS, sign-off by group (DRC not run)
+     - +5.5
+     - 0
+     - -40.3
+     - 0
+     - 5 router markers (notch obstruction)
+     - 193,593
+     - top_route_9

@@ -13,31 +13,33 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
-The design is **not signed off**. The top `hte` has been taken to GDS twice
-and through the sign-off command once (A0 on the RTL of 90fc9a6,
-runs/top_route_4.rst). A0 on the RTL of ff88df9 was routed again by the
-flow of bacc2a7 and streamed to GDS (runs/top_route_6.rst): setup -94.5 ps
-at SS and hold -30.3 ps at FF, extracted, with 6 router markers at the
-notch's obstruction; its sign-off checks read setup -94.5 ps at SS, hold
--15.1 ps at FF and -57.4 ps in shift mode from the scan inputs, 141 pins
-over the slew limit and one crossing open; DRC, power and macros passed.
+The design is **not signed off**. A0 on the current RTL (1968a7c) is
+routed and streamed to GDS by the committed flow (runs/top_route_9.rst):
+the detailed route ended at its 30th iteration with 5 markers, all at the
+notch's routing obstruction, and the ECO stage's 20 threshold swaps took
+extracted setup at SS from -16.5 to +5.5 ps. Its sign-off checks were run
+by group, each group in a folder of its own, with DRC left out for its
+time: setup is met in both modes at every corner (+5.5 ps at SS), and hold
+misses by 30.6 ps at SS, 36.3 ps at TT and 40.3 ps at FF, every miss at the
+station inputs' windows (`wlanP_tuser`); LVS, placement, grid, macros,
+power, IR drop, electrical, parasitics, corners, gate-level simulation,
+equivalence,
+the RTL match, structure, size and crossings pass.
+The timing group's clocks, sdc, constrained and exceptions checks and the
+layout group's routing check had not finished when this was written; the
+routing check's tiles then held markers on the station table's nets that
+the router's own count did not show.
+Flat timing across the hierarchy reads -45.7 ps of setup at SS into lane
+7's input registers, where the top timed against the lane's view reads
++5.5 ps. Every open item is listed in `signoff/pending` with its figure.
 
-A0 on the current RTL (1968a7c) and lane reached the global route by the
-flow of 0825e9e with no overflow, setup -16.1 ps at SS and hold -32.1 ps at
-FF (the predecoded `wlanP_tuser` inputs), and no pin over the slew or
-capacitance limits (runs/top_route_7.rst). Its detailed route converged far
-more slowly than the route of ff88df9 and was stopped in its 18th
-iteration (292 violations after the 17th, 1,970 after the 18th, against 6
-at the end of the route of ff88df9). The top's placement was then spread
-(density 0.50 in place of 0.60) and its delay cells padded by a site on
-each side (runs/top_route_8.rst): after the tree the densest 10 um bin held
-0.71 of cell area against 0.94, and the detailed route's first iteration
-left 46,895 violations against 57,374. With hold repaired to 10 ps, which
-now passes the global-route stage, A0 reached the global route with setup
--9.4 ps at SS, hold -31.2 ps and 5,402 delay cells (8,008 at 15 ps); these
-are the flow's settings from fc35bc5 on. No detailed route of the
-top on the current RTL has finished, so none has a GDS or a sign-off run.
-Every open item is listed in `signoff/pending` with its figure.
+Earlier tops: A0 on the RTL of 90fc9a6 was taken through the sign-off
+command (runs/top_route_4.rst), and A0 on the RTL of ff88df9 was routed by
+the flow of bacc2a7 with setup -94.5 ps at SS, extracted
+(runs/top_route_6.rst). On the current RTL the placement was spread
+(density 0.50 in place of 0.60) and the delay cells padded, after a
+detailed route at 0.60 converged too slowly (runs/top_route_7.rst,
+runs/top_route_8.rst).
 
 The RTL was frozen at commit 90fc9a6 and has changed since, each time for a
 reason from a report of a routed top: at 4198145 (the register bus takes
@@ -53,29 +55,28 @@ failing test, and are recorded in runs/.
 The lane partition `hte_lane` is signed off on that RTL (SIGNOFF PASS,
 runs/lane_queue_1.rst, flow of a27b054, figures in runs/signoff.csv), and
 again, with the same slack, after a rebuild from the committed files on a
-new build machine (runs/top_route_8.rst). The top on that RTL has been
-routed globally, not in detail.
+new build machine (runs/top_route_8.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 -9.4 ps on the global route by the flow of fc35bc5 (run C), -16.1 ps by the flow of 0825e9e, no detailed route finished; RTL of ff88df9: A0 -94.5 ps routed and extracted by the flow of bacc2a7 (-23.7 ps on its global route), -86.9 ps by the flow of 9c1f715, B0 -50.6 ps on the global route; first routed A0 (RTL of 90fc9a6): -173.6 ps at sign-off; not signed off | runs/top_route_8.rst, 91bc4c6 (settings of fc35bc5); runs/top_route_7.rst, e7bdd72 and 0825e9e; runs/top_route_6.rst, 20a83d3; runs/top_route_5.rst; runs/top_tree_4.rst; runs/top_route_4.rst |
-| hold at FF, top | 0 | current RTL: A0 -31.2 ps on the global route (run C of runs/top_route_8.rst, settings of fc35bc5), -32.1 ps (0825e9e); RTL of ff88df9: A0 -30.3 ps routed (bacc2a7), -11.6 ps routed (9c1f715), B0 -5.5 ps on the global route; first routed A0: -16.7 ps at sign-off | as above |
+| core clock at SS, top | 0.833 ns | current RTL: A0 routed, setup +5.5 ps at SS at sign-off (timing group run, DRC not run), -16.5 ps extracted before the ECO stage's swaps; flat timing -45.7 ps into lane 7's input registers; earlier: A0 of ff88df9 -94.5 ps routed and extracted (bacc2a7), first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_9.rst, 2bc4c45; runs/top_route_6.rst; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 routed, -40.3 ps at FF, -36.3 ps at TT, -30.6 ps at SS at sign-off, all at the station inputs' windows; flat timing -43.1 ps at FF; earlier: A0 of ff88df9 -30.3 ps routed (bacc2a7), first routed A0 -16.7 ps at sign-off | runs/top_route_9.rst, 2bc4c45; runs/top_route_6.rst; runs/top_route_4.rst |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 8.4% routed (current RTL), top 3.5% routed (RTL of ff88df9), 5.2% on the global route (current RTL, settings of fc35bc5) | runs/lane_queue_1.rst run 6; runs/top_route_6.rst; runs/top_route_8.rst |
-| plain channels between lanes | 12 um | 10.8 um (first routed A0) | make checks on runs/top_route_4.rst's database |
+| SLVT share, each level | 32% | lane 8.4%, top 5.3%, both routed (current RTL) | make check-slvt, runs/top_route_9.rst |
+| plain channels between lanes | 12 um | 10.4 um (A0 routed, current RTL) | make check-channels, runs/top_route_9.rst |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
 | static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
-| DRC and LVS, top | no marker beyond a stock block's | DRC pass on the second routed A0 (551 of 2,752 windows); LVS pass on the first | runs/top_route_6.rst; runs/top_route_4.rst |
-| static IR drop, top share | 2.0% | VDD 1.50%, VSS 1.27% at sign-off of the first routed A0 | runs/top_route_4.rst |
-| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed, first A0: 259,947 | make check-cells on the placement of runs/top_route_8.rst (91bc4c6, density 0.50); runs/top_route_4.rst |
+| DRC and LVS, top | no marker beyond a stock block's | current RTL: LVS pass on routed A0, DRC not run; earlier: DRC pass on the second routed A0 (551 of 2,752 windows) | runs/top_route_9.rst; runs/top_route_6.rst |
+| static IR drop, top share | 2.0% | current RTL, A0 routed: VDD 1.38%, VSS 1.42% at sign-off (layout group); first routed A0: VDD 1.50%, VSS 1.27% | runs/top_route_9.rst; runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed: 8 x 26,948 + 66,151 = 281,735 | make check-cells, runs/top_route_9.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
 | coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
@@ -140,9 +141,13 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   after the detailed route (`top-eco`, flow/scripts/eco.tcl) therefore
   repairs setup on the extraction by threshold swaps alone, which keep every
   wire, undoes them if hold gets worse than before and below zero, and
-  leaves hold misses to the stages before routing.
+  leaves hold misses to the stages before routing. The swaps are made by
+  flow/scripts/eco_apply.py in a database of its own, which checks every
+  net's wire after writing, since the resizer's own session destroyed the
+  wires of the swapped cells' nets (runs/top_route_9.rst).
 - Every A0 route left 2 to 6 metal-spacing markers where wires pass the
-  notch's routing obstruction at x = 108 um. The obstruction stands 0.2 um
+  notch's routing obstruction at x = 108 um (5 on the route of
+  runs/top_route_9.rst). The obstruction stands 0.2 um
   beyond the leg's edge, so the router's wires in that strip lie outside the
   outline. No stage repairs them.
 - B0's detailed route on the RTL of ff88df9 converged far more slowly than
@@ -154,10 +159,9 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   slowly too: 1,905 violations after 11 iterations, 292 after 17 and 1,970
   after the 18th, where it was stopped (runs/top_route_7.rst). The crowding
   of its placement after hold repair is the cause that the flow now acts on
-  (density 0.50, padded delay cells; runs/top_route_8.rst), judged only on
-  the router's first iterations; the delay cells along the notch's west
-  edge (about 200 in each 10 um bin) and the station table's gated clock
-  branches stay where they were. B0 has not been run with these settings.
+  (density 0.50, padded delay cells; runs/top_route_8.rst); with these
+  settings A0's route left 692 violations after its 4th iteration and 5 at
+  its 30th (runs/top_route_9.rst). B0 has not been run with these settings.
 - The station inputs' windows at the ingress registers: with the placement
   at density 0.50 and hold repaired to 15 ps, hold at `wlan5_tuser[2]` was
   -43.0 ps at FF and -53.0 ps at SS on the global route, where the
