@@ -171,16 +171,21 @@ mutants are the CI's and were not run here. Results::
             fail hold/shift/TT: -0.036274 ns ..., 25 of 43519 endpoints miss
             fail hold/shift/FF: -0.040273 ns ..., 354 of 43519 endpoints miss, by 1.815 ns in all
 
-The timing group's clocks, sdc, constrained and exceptions checks and the
-layout group's routing check had not finished 85 minutes into the run,
-when this record was written. The routing check works through tiles with
-the router's checker; the reports of tiles 17 and 21 (``routing/tile17.rpt``,
-``tile21.rpt``) then held 58 and 24 markers (end-of-line keep-out and
-spacing, corner spacing, metal spacing, min width, on M2 to M5), on
-``u_station_table`` nets at x = 10 to 50 um, y = 180 to 220 um, where the
-station table's gated clock branches are and where run B's second
-iteration had its second hot region (``top_route_8.rst``). The router's
-own count at its 30th iteration showed only the 5 at the notch.
+The layout group's routing check ended after 6,236 s::
+
+    OPEN  routing      5 of 9 items passed, 6236 s
+            fail rules/Lef58CutSpacingTable/V3: 1 ...
+            fail rules/Metal_Spacing/M2: 1 ... net32849 and obstruction ...
+            fail rules/Metal_Spacing/M4: 2 ...
+            fail rules/Metal_Spacing/M6: 1 ... net28240 and obstruction ...
+    figures: die_area_um2=2.6659e+05 core_area_um2=2.6659e+05 cell_area_um2=10819 wire_length_um=1.322e+06 power_mw=244.89
+
+the router's 5 markers at the notch's obstruction and nothing else. While
+it ran, the reports of its tiles 17 and 21 held 58 and 24 markers on
+``u_station_table`` nets (x = 10 to 50 um, y = 180 to 220 um), which are
+not among its results. The timing group's clocks, sdc, constrained and
+exceptions checks had not finished 85 minutes into the run, when this
+record was written.
 
 The drop solver's logs (``ir/VDD.log``, ``ir/VSS.log``): worst drop 1.38%
 on VDD and 1.42% on VSS, against the top's 2.0% share. The slack check is open: each of its misses stands under the pending row
