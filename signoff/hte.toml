@@ -112,14 +112,15 @@ name = "lane_count_off_rule"
 build = "openroad -no_init -no_splash -python scripts/fault_database.py build/hte/6_final.odb build/hte/6_final.odb --remove u_lane7"
 command = "make check-cells"
 says = "cells: FAIL"
-needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]
+needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb", "build/hte/4_place.odb", "build/hte_lane/4_place.odb"]
 
 [[fault]]
 name = "flat_clock_too_fast"
 build = "sed -i -E 's/^(create_clock -name clk -period) 833 /\\1 500 /' constraints/hte_func.sdc"
 command = "make check-flat-timing"
 says = "flat timing: FAIL"
-needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb"]
+needs = ["build/hte/6_final.odb", "build/hte_lane/6_final.odb", "build/signoff/hte/parasitics/SS.spef",
+  "build/signoff/hte/parasitics/FF.spef", "build/signoff/hte_lane/parasitics/SS.spef", "build/signoff/hte_lane/parasitics/FF.spef"]
 
 [[fault]]
 name = "command_words_one_cycle"
