@@ -86,7 +86,8 @@ TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_LANE_LIB='$(TOP_LANE_LIB)' TOP_LIBS_SS='$(TOP_L
 TOP_LIBS_FF := $(call asap7_libs,FF)
 TOP_BACK_ENV = $(TOP_ENV) TOP_LIBS_FF='$(TOP_LIBS_FF)' TOP_LANE_LIB_FF='$(TOP_LANE_LIB_FF)' \
   TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_HOLD_SETUP_MARGIN_PS=$(TOP_HOLD_SETUP_MARGIN_PS) \
-  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_HOLD_CELL_PAD_SITES=$(TOP_HOLD_CELL_PAD_SITES)
+  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_HOLD_CELL_PAD_SITES=$(TOP_HOLD_CELL_PAD_SITES) \
+  TOP_INPUT_HOLD_MARGIN_PS=$(TOP_INPUT_HOLD_MARGIN_PS)
 # a stage's log is kept, and its tail shown when it fails
 top_run = $(TOP_ENV) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
@@ -172,6 +173,11 @@ TOP_HOLD_MARGIN_PS := 10
 # left the wlan7_tuser inputs 30.7 ps short of hold after the tree.
 TOP_HOLD_SETUP_MARGIN_PS := 30
 TOP_HOLD_BUFFER_PERCENT := 20
+# Hold target at FF of the frame inputs' delay cells on the global route
+# (flow/top/grt_repair.tcl): the hold margin and the 11.3 ps by which the
+# sign-off read the worst input path below the final stage's extraction on
+# A0 of the RTL of 1968a7c (runs/top_route_9.rst), rounded up.
+TOP_INPUT_HOLD_MARGIN_PS := 25
 # sites of padding on each side of a delay cell in the legalisations after
 # hold repair (flow/top/tree.tcl)
 TOP_HOLD_CELL_PAD_SITES ?= 1
@@ -230,7 +236,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 # a second setup round that keeps the hold buffers, on the global route
 $(TOP_DIR)/5_2_repair.stamp: $(TOP_DIR)/5_1_grt.odb flow/top/grt_repair.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) \
-	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELL_PAD_SITES))
+	  $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_SETUP_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELL_PAD_SITES) $(TOP_INPUT_HOLD_MARGIN_PS))
 
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -243,11 +249,11 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_repair.stamp
 # 2 from its 27th and was still in the 58th a quarter of an hour later.
 TOP_DROUTE_END_ITER := 30
 $(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_repair.odb flow/top/droute.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
-	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) end_iter=$(TOP_DROUTE_END_ITER))
+	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) end_iter=$(TOP_DROUTE_END_ITER))
 
 $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	  TOP_DROUTE_END_ITER='$(TOP_DROUTE_END_ITER)' STAGE=5_3_droute $(OPENROAD_RUN) flow/top/droute.tcl,5_3_droute)
+	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' TOP_DROUTE_END_ITER='$(TOP_DROUTE_END_ITER)' STAGE=5_3_droute $(OPENROAD_RUN) flow/top/droute.tcl,5_3_droute)
 	@cat $(TOP_DIR)/reports/5_route_violations.txt
 
 # Timing ECO on the detailed route (flow/top/eco.tcl, flow/scripts/eco.tcl):

@@ -7,6 +7,30 @@ set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
 clock_wire_rc
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
+# Nets without a guide are routed globally again, with the whole design. The
+# repair stage's incremental route leaves out the nets of cells inserted
+# after its router was set up: the delay cells of the frame inputs left 668
+# nets without a guide on A0 of the RTL of 1968a7c (runs/top_route_10.rst).
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "nets without a guide: $unguided"
+if {$unguided > 0} {
+  foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_report_file $top_dir/reports/5_3_droute_congestion.rpt -congestion_iterations 30 -verbose
+}
+
 # The kit has no antenna rules, so this only confirms that none are set.
 check_antennas -report_file $top_dir/reports/5_3_droute_antennas.txt
 
