@@ -11,6 +11,14 @@ source flow/top/tree.tcl
 source flow/scripts/eco.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
+
+# Delay cells keep their masters. The threshold swap took HB4xp67_R to
+# BUFx4_SL, whose outline differs, and a faster delay cell gives back hold.
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 clock_wire_rc
 free_scan_enable_after_tree
 eco_round $top_dir 5_4_eco [dict create corners {ss ff} setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)]
