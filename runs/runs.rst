@@ -398,3 +398,13 @@ has its record beside this table.
      - 5 router markers (notch obstruction)
      - 193,593
      - top_route_9
+   * - A0 on the RTL of 1968a7c, delay cells on the frame inputs, lane pins held to 320 ps of slew (8555f7b, 131f587)
+     - ``hte``
+     - GDS, sign-off slack and LVS only (DRC not run)
+     - +4.2
+     - 0
+     - -38.4 (-53.3 at SS)
+     - 0
+     - 3 router markers (notch edge)
+     - 193,593
+     - top_route_10

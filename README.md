@@ -14,23 +14,29 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
 The design is **not signed off**. A0 on the current RTL (1968a7c) is
-routed and streamed to GDS by the committed flow (runs/top_route_9.rst):
-the detailed route ended at its 30th iteration with 5 markers, all at the
-notch's routing obstruction, and the ECO stage's 20 threshold swaps took
-extracted setup at SS from -16.5 to +5.5 ps. Its sign-off checks were run
-by group, each group in a folder of its own, with DRC left out for its
-time: setup is met in both modes at every corner (+5.5 ps at SS), and hold
-misses by 30.6 ps at SS, 36.3 ps at TT and 40.3 ps at FF, every miss at the
-station inputs' windows (`wlanP_tuser`); LVS, placement, grid, macros,
-power, IR drop, electrical, parasitics, corners, gate-level simulation,
-equivalence,
-the RTL match, structure, size and crossings pass.
-The routing check is open with the router's 5 markers at the notch's
-obstruction. The timing group's clocks, sdc, constrained and exceptions
-checks had not finished when this was written.
-Flat timing across the hierarchy reads -45.7 ps of setup at SS into lane
-7's input registers, where the top timed against the lane's view reads
-+5.5 ps. Every open item is listed in `signoff/pending` with its figure.
+routed and streamed to GDS by the committed flow (runs/top_route_10.rst,
+flow of 8555f7b and 131f587). Its repair stage puts delay cells on the
+frame inputs, holds the lanes' input pins to the cells' 320 ps slew limit
+and gives the paths into the lanes 21 ps of setup margin for the derates
+that the lane's view leaves out. The detailed route ended with 3 markers,
+all at the notch's edge, and the ECO stage's 79 threshold swaps took
+extracted setup at SS from -58.5 to +5.2 ps. Of the sign-off, only the
+slack, parasitics, corners, LVS, lock and levels checks were run on it.
+In the functional mode setup is met at SS (+4.2 ps) and FF, and hold
+misses by 53.3 ps at SS and 38.4 ps at FF, at the lanes' `eth_tready`
+pins; the station inputs' windows, which missed by 40.3 ps at FF on the
+earlier route, now miss by 8 ps at most. Flat timing reads -8.6 ps of
+setup at SS at the station inputs' lookup registers and -69.6 ps of hold
+inside lanes 2 and 3 from `ethL_tready`. DRC of the top has not finished
+on any route. Every open item is listed in `signoff/pending` with its
+figure.
+
+The earlier route of the same RTL (runs/top_route_9.rst, flow of 2bc4c45)
+was taken through the sign-off checks by group: setup met in both modes at
+every corner (+5.5 ps at SS), hold -40.3 ps at FF at the station inputs'
+windows, and LVS, placement, grid, macros, power, IR drop, electrical,
+parasitics, corners, gate-level simulation, equivalence, the RTL match,
+structure, size and crossings passing.
 
 Earlier tops: A0 on the RTL of 90fc9a6 was taken through the sign-off
 command (runs/top_route_4.rst), and A0 on the RTL of ff88df9 was routed by
@@ -61,8 +67,8 @@ new build machine (runs/top_route_8.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 routed, setup +5.5 ps at SS at sign-off (timing group run, DRC not run), -16.5 ps extracted before the ECO stage's swaps; flat timing -45.7 ps into lane 7's input registers; earlier: A0 of ff88df9 -94.5 ps routed and extracted (bacc2a7), first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_9.rst, 2bc4c45; runs/top_route_6.rst; runs/top_route_4.rst |
-| hold at FF, top | 0 | current RTL: A0 routed, -40.3 ps at FF, -36.3 ps at TT, -30.6 ps at SS at sign-off, all at the station inputs' windows; flat timing -43.1 ps at FF; earlier: A0 of ff88df9 -30.3 ps routed (bacc2a7), first routed A0 -16.7 ps at sign-off | runs/top_route_9.rst, 2bc4c45; runs/top_route_6.rst; runs/top_route_4.rst |
+| core clock at SS, top | 0.833 ns | current RTL: A0 routed, setup +4.2 ps at SS at sign-off (slack check alone), -58.5 ps extracted before the ECO stage's swaps; flat timing -8.6 ps at the station inputs' lookup registers; the earlier route +5.5 ps at sign-off, flat timing -45.7 ps into lane 7; first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 routed, -38.4 ps at FF and -53.3 ps at SS at sign-off, at the lanes' eth_tready pins, the station inputs' windows within 8 ps; flat timing -69.6 ps at SS inside lanes 2 and 3; the earlier route -40.3 ps at FF at the station inputs' windows; first routed A0 -16.7 ps at sign-off | runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
