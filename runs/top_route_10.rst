@@ -192,10 +192,22 @@ run, functional mode, against ``top_route_9.rst``::
     setup at SS               +5.5 ps                         +4.2 ps (wlan0_tuser[2] into port[0].u_ingress/lookup_column[15])
     setup at FF               +157.9 ps                       +160.6 ps
     hold at SS                -30.6 ps, 14 endpoints          -53.3 ps, 7 endpoints (all eth_tready lane pins)
+    hold at TT                -36.3 ps, 24 endpoints          -43.8 ps, 9 endpoints
     hold at FF                -40.3 ps, 353 endpoints         -38.4 ps, 51 endpoints
     worst behind a frame input, FF   -40.3 ps (lookup_row)    -8.0 ps (wlan1_tuser[15] into beat_user[15])
 
-At FF the 51 misses are the eth_tready pins of lanes 0 to 3 and 6 (-38.4
+The check itself::
+
+    PASS  parasitics   3 of 3 items passed, 2528 s
+    OPEN  slack        24 of 30 items passed, 2530 s
+            fail hold/func/SS: -0.053311 ns (at least 0), eth2_tready to u_lane2/eth_tready; 7 of 29496 endpoints miss, by 0.1618 ns in all
+            fail hold/func/TT: -0.043786 ns (at least 0), eth2_tready to u_lane2/eth_tready; 9 of 29496 endpoints miss, by 0.1396 ns in all
+            fail hold/func/FF: -0.038392 ns (at least 0), eth2_tready to u_lane2/eth_tready; 51 of 29496 endpoints miss, by 0.242 ns in all
+            (shift mode: the same worst paths; 7, 10 and 52 endpoints)
+    PASS  corners      11 of 11 items passed, 2530 s
+    figures: period_ns=0.833 setup_slack_ns=0.00425 hold_slack_ns=-0.053311
+
+Setup is met in both modes at every corner. At FF the 51 misses are the eth_tready pins of lanes 0 to 3 and 6 (-38.4
 to -10.6 ps), registers of ``port[7].u_ingress`` behind its own ingress
 register (-9.3 ps at ``slot[1].data[93]``) and 27 registers behind frame
 inputs (-8.0 ps at worst). The delay cells took the station inputs'
