@@ -23,7 +23,7 @@ all at the notch's edge, and the ECO stage's 79 threshold swaps took
 extracted setup at SS from -58.5 to +5.2 ps. Of the sign-off, only the
 slack, parasitics, corners, LVS, lock and levels checks were run on it.
 In the functional mode setup is met at SS (+4.2 ps) and FF, and hold
-misses by 53.3 ps at SS and 38.4 ps at FF, at the lanes' `eth_tready`
+misses by 53.3 ps at SS, 43.8 ps at TT and 38.4 ps at FF (both modes), at the lanes' `eth_tready`
 pins; the station inputs' windows, which missed by 40.3 ps at FF on the
 earlier route, now miss by 8 ps at most. Flat timing reads -8.6 ps of
 setup at SS at the station inputs' lookup registers and -69.6 ps of hold
