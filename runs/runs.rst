@@ -400,7 +400,7 @@ has its record beside this table.
      - top_route_9
    * - A0 on the RTL of 1968a7c, delay cells on the frame inputs, lane pins held to 320 ps of slew (8555f7b, 131f587)
      - ``hte``
-     - GDS, sign-off slack and LVS only (DRC not run)
+     - GDS, sign-off slack only (LVS killed out of memory, DRC not run)
      - +4.2
      - 0
      - -38.4 (-53.3 at SS)

@@ -185,8 +185,12 @@ Sign-off
 
 ``signoff run signoff/hte.toml --only slack,parasitics,corners --out
 build/signoff/hte_slack`` (-j 6) and ``--only lvs,lock,levels --out
-build/signoff/hte_lvs`` (-j 2), side by side. The reports of the slack
-run, functional mode, against ``top_route_9.rst``::
+build/signoff/hte_lvs`` (-j 2), side by side. The LVS run's extraction was
+killed by the kernel's out-of-memory killer (``Killed process 10034
+(python3) ... anon-rss:18951968kB``) while the slack run, flat timing and
+a CI run shared the machine, so LVS and levels have no verdict on this
+database. The reports of the slack run, functional mode, against
+``top_route_9.rst``::
 
                               top_route_9                     this run
     setup at SS               +5.5 ps                         +4.2 ps (wlan0_tuser[2] into port[0].u_ingress/lookup_column[15])

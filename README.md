@@ -21,7 +21,8 @@ and gives the paths into the lanes 21 ps of setup margin for the derates
 that the lane's view leaves out. The detailed route ended with 3 markers,
 all at the notch's edge, and the ECO stage's 79 threshold swaps took
 extracted setup at SS from -58.5 to +5.2 ps. Of the sign-off, only the
-slack, parasitics, corners, LVS, lock and levels checks were run on it.
+slack, parasitics and corners checks were run on it; its LVS run was
+killed out of memory and has no verdict.
 In the functional mode setup is met at SS (+4.2 ps) and FF, and hold
 misses by 53.3 ps at SS, 43.8 ps at TT and 38.4 ps at FF (both modes), at the lanes' `eth_tready`
 pins; the station inputs' windows, which missed by 40.3 ps at FF on the
