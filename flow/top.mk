@@ -292,17 +292,44 @@ $(TOP_DIR)/5_4_hold.odb: $(TOP_DIR)/5_4_hold.stamp
 	  TOP_HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) TOP_HOLD_ECO_ROUTE_LIMIT=$(TOP_HOLD_ECO_ROUTE_LIMIT) STAGE=5_4_hold $(OPENROAD_RUN) flow/top/hold_eco.tcl,5_4_hold)
 	@cat $(TOP_DIR)/reports/5_4_hold_violations.txt
 
-# Timing ECO on the hold ECO's route (flow/top/eco.tcl, flow/scripts/eco.tcl):
-# setup repaired against the route's extraction by threshold swaps alone,
-# which change no wire.
+# Timing ECO on the hold ECO's route (flow/top/eco.tcl): threshold swaps
+# alone, which change no wire, chosen on the route's extraction with each
+# mode's SDC read after it, as the sign-off reads it. A round in shift mode
+# comes first (hold), then one in the functional mode (setup, hold, slew),
+# each on the database that the round before wrote.
+# Setup is repaired to TOP_ECO_SETUP_MARGIN_PS at SS; hold to
+# TOP_ECO_HOLD_SS_PS and TOP_ECO_HOLD_FF_PS, by swaps that keep
+# TOP_ECO_HOLD_SETUP_KEEP_PS of setup through the swapped cell; slew to
+# TOP_ECO_SLEW_PS, under the specification's 320 ps. In shift mode the target
+# at SS is TOP_ECO_SHIFT_HOLD_SS_PS: the round loads no typical corner, and
+# on A0 of runs/top_route_12.rst the sign-off read hold 2.3 ps worse at TT
+# than at SS from reg_rst_n into u_reg_reset_sync/stage1 (-2.9 against
+# -0.6 ps).
 TOP_ECO_SETUP_MARGIN_PS := 5
-$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_4_hold.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_apply.py flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
-	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS))
+TOP_ECO_HOLD_SETUP_KEEP_PS := 3
+TOP_ECO_HOLD_SS_PS := 3
+TOP_ECO_HOLD_FF_PS := 3
+TOP_ECO_SHIFT_HOLD_SS_PS := 6
+TOP_ECO_SLEW_PS := 310
+# the ports whose paths the shift round mends: those that the functional mode
+# does not time for hold
+TOP_ECO_SHIFT_FROM := reg_rst_n scan_in* scan_en
+TOP_ECO_ENV = TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_HOLD_SETUP_KEEP_PS=$(TOP_ECO_HOLD_SETUP_KEEP_PS) \
+  TOP_ECO_HOLD_FF_PS=$(TOP_ECO_HOLD_FF_PS) TOP_ECO_SLEW_PS=$(TOP_ECO_SLEW_PS)
+$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_4_hold.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_apply.py flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl \
+    constraints/hte_func.sdc constraints/hte_shift.sdc FORCE
+	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_SETUP_KEEP_PS) $(TOP_ECO_HOLD_SS_PS) $(TOP_ECO_HOLD_FF_PS) $(TOP_ECO_SHIFT_HOLD_SS_PS) $(TOP_ECO_SLEW_PS) $(TOP_ECO_SHIFT_FROM))
 
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp
-	@$(call top_back_run,TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) STAGE=5_4_eco $(OPENROAD_RUN) flow/top/eco.tcl,5_4_eco)
-	@cat $(TOP_DIR)/reports/5_4_eco_round.txt
-	@$(call top_run,$(PYTHON_ODB) flow/scripts/eco_apply.py $(TOP_DIR)/5_4_hold.odb $(TOP_DIR)/5_4_eco_swaps.txt $@,5_4_eco_apply)
+	@$(call top_back_run,$(TOP_ECO_ENV) TOP_ECO_INPUT=5_4_hold.odb TOP_ECO_NAME=5_4_eco_shift TOP_SDC=constraints/hte_shift.sdc TOP_ECO_SETUP=0 TOP_ECO_FROM='$(TOP_ECO_SHIFT_FROM)' \
+	  TOP_ECO_HOLD_SS_PS=$(TOP_ECO_SHIFT_HOLD_SS_PS) STAGE=5_4_eco_shift $(OPENROAD_RUN) flow/top/eco.tcl,5_4_eco_shift)
+	@grep -v '^met:' $(TOP_DIR)/reports/5_4_eco_shift_round.txt
+	@$(call top_run,$(PYTHON_ODB) flow/scripts/eco_apply.py $(TOP_DIR)/5_4_hold.odb $(TOP_DIR)/5_4_eco_shift_swaps.txt $(TOP_DIR)/5_4_eco_shift.odb,5_4_eco_shift_apply)
+	@tail -1 $(TOP_DIR)/logs/5_4_eco_shift_apply.log
+	@$(call top_back_run,$(TOP_ECO_ENV) TOP_ECO_INPUT=5_4_eco_shift.odb TOP_ECO_NAME=5_4_eco TOP_SDC=constraints/hte_func.sdc TOP_ECO_SETUP=1 TOP_ECO_FROM= \
+	  TOP_ECO_HOLD_SS_PS=$(TOP_ECO_HOLD_SS_PS) STAGE=5_4_eco $(OPENROAD_RUN) flow/top/eco.tcl,5_4_eco)
+	@grep -v '^met:' $(TOP_DIR)/reports/5_4_eco_round.txt
+	@$(call top_run,$(PYTHON_ODB) flow/scripts/eco_apply.py $(TOP_DIR)/5_4_eco_shift.odb $(TOP_DIR)/5_4_eco_swaps.txt $@,5_4_eco_apply)
 	@tail -1 $(TOP_DIR)/logs/5_4_eco_apply.log
 
 # fill

@@ -25,8 +25,17 @@
 # "full".
 # The threshold swaps of the setup ECO (flow/top/eco.tcl) follow on its
 # database.
+#
+# The SDC is read after the extraction, as the sign-off reads it: its input
+# and output budgets count from the register nearest the mean clock arrival,
+# which it picks when it is read (flow/top/eco.tcl has the figures). Read
+# before, the pick was made on latencies without wires, and on A0 of
+# runs/top_route_12.rst this stage's targets at the frame inputs stood 8.4 ps
+# of hold at FF from the sign-off's.
 set ::env(STAGE_INPUT) 5_3_droute.odb
 set ::clock_tree_built 1
+set sdc $::env(TOP_SDC)
+set ::env(TOP_SDC) /dev/null
 source flow/top/load.tcl
 source flow/top/tree.tcl
 source flow/scripts/eco.tcl
@@ -35,7 +44,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use [get_lib_cells $::env(TOP_DONT_USE)]
 clock_wire_rc
-free_scan_enable_after_tree
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # Targets in ps, at each corner: a lane pin's check comes from the lane's
@@ -61,6 +69,16 @@ set step_cost 25.0
 set report_path $top_dir/reports/5_4_hold_round.txt
 set report [open $report_path w]
 eco_read_extraction $top_dir/5_4_hold.spef {ss ff}
+read_sdc_strict $sdc
+free_scan_enable_after_tree
+# reg_rst_n as shift mode times it: from reg_clk's mean register arrival,
+# with no minimum delay (constraints/hte_shift.sdc). The functional mode has
+# no hold check on it, and the shift mode's sign-off on A0 of
+# runs/top_route_12.rst read -0.6 ps at SS and -2.9 ps at TT into
+# u_reg_reset_sync/stage1 through two cells that a threshold swap can slow by
+# too little (flow/top/eco.tcl).
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
 lassign [eco_slacks] setup_ss hold_ff hold_ss
 puts $report "before setup_ss_ps $setup_ss hold_ff_ps $hold_ff hold_ss_ps $hold_ss"
 flush $report
