@@ -428,3 +428,13 @@ has its record beside this table.
      - 2 router markers (notch edge)
      - not recorded
      - top_route_12
+   * - A0 of top_route_12's detailed route, hold and timing ECOs with the SDC read after the extraction (flow of 94d7fae), 918 delay cells, 673 threshold swaps
+     - ``hte``
+     - GDS, sign-off by group, every check (no whole run)
+     - -0.17 (1 endpoint)
+     - -0.17
+     - +2.3 (met at every corner, both modes)
+     - 0
+     - pass (551 windows); 2 router markers (notch edge)
+     - 266,590
+     - top_route_13

@@ -1,5 +1,5 @@
 A0: the SDC read after the extraction, threshold-swap ECO in both modes
-======================================================================
+=======================================================================
 
 A0 on the RTL of 1968a7c and the lane of ``top_route_12.rst``, taken again
 from that record's detailed route (``5_3_droute.odb``) through the hold
@@ -143,3 +143,117 @@ read 336 ps. The hold ECO stage repairs slew on the earlier route's
 extraction with a 5% margin, and its full route then lengthens some nets;
 a wider margin there, or a slew repair on the new route with a route of its
 own, would mend them, and neither was run.
+
+Sign-off
+--------
+
+Group runs on this GDS, each with its own ``--out``, side by side from
+01:38 to 03:21 (the function group from 01:38, on the same RTL; the
+others from 01:54 on the final database; no run was killed and the
+machine kept 20 GB free or more)::
+
+    --only design,bench,coverage,mutants            -j 2   build/signoff/hte_function
+    --only slack,parasitics,corners,electrical,clocks,sdc,constrained,exceptions
+                                                    -j 5   build/signoff/hte
+    --only lvs,lock,levels                          -j 2   build/signoff/hte_lvs
+    --only drc                                      -j 6   build/signoff/hte_drc
+    --only size,equiv,rtl,structure,crossings,frozen,gatesim
+                                                    -j 3   build/signoff/hte_logic
+    --only placement,macros,grid,routing,antenna,power,ir
+                                                    -j 3   build/signoff/hte_layout
+    --only faults,goals,rebuilt                     -j 4   build/signoff/hte_faults
+    --only bench,goals                              -j 3   build/signoff/hte_goals
+
+Results (the runs' own lines, the pending rows' text left out)::
+
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  coverage     3 of 3 items passed, 109 s
+    PASS  bench        16 of 16 items passed, 111 s
+    PASS  mutants      2 of 2 items passed, 876 s
+    OPEN  electrical   7 of 13 items passed, 1383 s
+          fail slew/func/SS: 9 pins over; worst steer[7].u_hub/_1515_/C2 0.3543 ns (at most 0.32), steer[5].u_hub/_1515_/C2 0.3542 ns
+          (the same 9 pins at TT and FF and in shift mode)
+    PASS  parasitics   3 of 3 items passed, 1385 s
+    OPEN  slack        29 of 30 items passed, 1386 s
+          fail setup/func/SS: -0.000169 ns (at least 0), eth7_tready to u_lane7/eth_tready; 1 of 29588 endpoints miss
+    PASS  corners      11 of 11 items passed, 1386 s
+    PASS  constrained  19 of 19 items passed, 4942 s
+    PASS  clocks       16 of 16 items passed, 4942 s
+    PASS  exceptions   3 of 3 items passed, 4942 s
+    PASS  sdc          21 of 21 items passed, 4944 s
+    figures: period_ns=0.833 setup_slack_ns=-0.000169 hold_slack_ns=0.002299 timed_endpoints=76357
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 614 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  drc          3 of 4 items passed, 4196 s
+          fail pending/*: nothing fails under the pending row hte:drc: remove the row
+          note: the deck ran on 551 of the die's 2752 windows; --seed draws others
+          note: 471927 markers lie in 16 rules that stock blocks break too, and are not judged
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  rtl          6 of 6 items passed, 135 s
+    PASS  crossings    9 of 9 items passed, 137 s
+    PASS  gatesim      24 of 24 items passed, 212 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 383 s
+    PASS  grid         7 of 7 items passed, 548 s
+    PASS  macros       7 of 7 items passed, 918 s
+    PASS  power        4 of 4 items passed, 919 s      (245.52 mW)
+    PASS  ir           2 of 2 items passed, 1884 s     (VDD 1.377%, VSS 1.423%, limit 2%)
+    OPEN  routing      5 of 7 items passed, 3003 s
+          fail rules/Metal_Spacing/M2: 1 ... net32177 and obstruction
+          fail rules/Metal_Spacing/M4: 1 ... obstruction
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    OPEN  faults       8 of 9 items passed, 85 s
+          error flat_clock_too_fast: the command fails without the fault: make: *** [flow/checks.mk:114: check-flat-timing] Error 1
+    ERROR goals        0 of 3 items passed, 0 s      (no bench in that run: "this run measured no figure bench_mframes_per_s")
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_mframes_per_s=1200.5 bench_lanes=8 bench_latency_cycles=17 lane_mframes_per_s=150.06
+
+Hold now meets in both modes at every corner: the worst is +2.3 ps at FF
+(``wlan5_tdata[13]`` into ``port[5].u_ingress/beat_data[13]``), +13.4 ps at
+TT and +20.7 ps at SS. Setup misses at one endpoint by 0.17 ps, the one
+that the timing ECO had left at -0.4 ps; setup at TT is +95.3 ps there.
+DRC passed on this route, the first since ``top_route_6.rst``; the
+``hte:drc`` pending row was removed. The electrical, routing and faults
+items and the record row stay pending. No run here was made with
+``--record``, and no whole run of the top was made, so runs/signoff.csv
+has no row for ``hte``.
+
+Own checks
+----------
+
+``make check-slvt check-cells check-channels check-scan-top`` passed: SLVT
+8.4% in the lane and 5.6% in the top (limit 32%); 217,129 cells as placed
+(8 x 20,351 + 54,321; 284,329 routed, 8 x 26,948 + 68,745); lane channels
+10.368 um (limit 12 um); 36 chains flushed, 4,609 cycles, 0 wrong.
+
+``make check-flat-timing`` (the timing run's SPEF and the lane's whole
+run's) failed::
+
+    flat timing: func  ss  setup WNS    -33.6 ps  TNS     -194.0 ps  hold     0.3 ps
+    flat timing: func  ff  setup WNS    144.6 ps  TNS        0.0 ps  hold   -17.7 ps
+    flat timing: shift ss  setup WNS    547.4 ps  TNS        0.0 ps  hold   -38.4 ps
+    flat timing: shift ff  setup WNS    647.3 ps  TNS        0.0 ps  hold   -54.8 ps
+
+The setup misses are lane 7's input registers (``u_lane7/input_data[48]``
+-33.6 ps, ``[61]``, ``input_user[15]``), the hold misses the lanes' output
+queues (``u_lane1/u_output.show1`` -17.7 ps at FF) and, in shift mode,
+``u_lane0/u_reset_sync.stage1`` (-54.8 ps at FF). The top's changes of this
+record did not reach inside the lanes, and these figures moved little from
+``top_route_12.rst``.
+
+Next
+----
+
+- The one setup miss: the path has no cell left to speed up; the lane 7
+  clock pad's threshold, traded against the lane's output paths and its
+  input hold, or a stronger input buffer with its own route, are the
+  choices, neither tried.
+- Slew: a slew repair in the hold ECO stage with a wider margin, or one on
+  the new route with a route of its own.
+- The notch markers: cells and wire ends kept a little further from the
+  notch's edge.

@@ -14,24 +14,33 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
 The design is **not signed off**. A0 on the current RTL (1968a7c) was
-rebuilt from the committed files, with the lane, on a new build machine and
-routed to GDS (runs/top_route_12.rst, flow of 709aaa1). Its global-route
-stage first moves clock leaf buffers to their sinks and sizes the pads in
-front of the lanes' clock pins (runs/top_cts_4.rst); its hold ECO stage put
-547 delay cells on the detailed route, every lane's `eth_tready` pin among
-them, and routed the design again to 2 markers at the notch's edge; the
-setup ECO's 439 threshold swaps took extracted setup at SS from -95.0 to
-+1.0 ps. The sign-off, run by group on that GDS: setup met in both modes at
-every corner (+1.0 ps at SS); hold -6.0 ps at FF at 15 endpoints (worst
-at a station input's lookup register) and -2.9 ps in shift mode at the register
-reset synchroniser; the electrical check open with 6 pins at 336 ps against
-the 320 ps slew limit; the routing check open with the router's 2 markers;
-LVS, levels, clocks (clock slew at TT now within 60 ps), placement, grid,
-macros, parasitics and corners passing. DRC of the top has not finished on
-any route. Flat timing reads -32.0 ps of setup at SS at lane 7's input
-registers and -48.2 ps of hold inside the lanes. The rebuilt lane passed
-its whole run again (SIGNOFF PASS). Every open item is listed in
-`signoff/pending` with its figure.
+taken from its detailed route through the hold ECO stage, the timing ECO
+stage and the final stage to GDS again (runs/top_route_13.rst, flow of
+94d7fae). Both ECO stages now read the SDC after the route's extraction, as
+the sign-off does: the SDC's port budgets count from the register nearest
+the mean clock arrival, which it picks when it is read, and the pick made
+before any parasitics had put the ECOs' input-port hold 8.4 ps off the
+sign-off's. The hold ECO stage put 918 delay cells on the route and routed
+the design again to 2 markers at the notch's edge; the timing ECO stage
+made 673 threshold swaps in a shift round and a functional round. The
+sign-off, run by group on that GDS: hold met in both modes at every corner;
+setup met but for one endpoint (-0.17 ps at SS from `eth7_tready` into lane
+7); DRC passing (551 of the die's 2,752 windows, no marker beyond a stock
+block's); LVS, levels, clocks, parasitics, corners, the SDC,
+constraint and exception checks, placement, grid, macros, power,
+IR drop, gate-level simulation, equivalence, the RTL match, structure,
+size, crossings, design, bench, coverage, mutants and goals passing; the
+electrical check open with 9 pins over the 320 ps slew limit (worst 354.3
+ps, long nets that the hold ECO's route lengthened); the routing check open
+with the router's 2 markers; 8 of the 9 planted faults caught, the ninth
+waiting on flat timing, which reads -33.6 ps of setup at lane 7's input
+registers and -54.8 ps of hold inside the lanes. The rebuilt lane passed its
+whole run (SIGNOFF PASS). Every open item is listed in `signoff/pending`
+with its figure.
+
+The route before (runs/top_route_12.rst, flow of 709aaa1) had setup +1.0 ps
+at SS and hold -6.0 ps at FF at 15 endpoints at sign-off, and 6 slew pins at
+336 ps.
 
 The earlier route of the same RTL (runs/top_route_9.rst, flow of 2bc4c45)
 was taken through the sign-off checks by group: setup met in both modes at
@@ -69,21 +78,21 @@ new build machine (runs/top_route_8.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 rebuilt and routed, setup +1.0 ps at SS at sign-off (slack group), -95.0 ps extracted before the setup ECO's 439 swaps; flat timing -32.0 ps at lane 7's input registers; the route before, +4.2 ps at sign-off; flat timing -8.6 ps at the station inputs' lookup registers; the earlier route +5.5 ps at sign-off, flat timing -45.7 ps into lane 7; first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_12.rst, 709aaa1; runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst |
-| hold at FF, top | 0 | current RTL: A0 rebuilt with the hold ECO stage, -6.0 ps at FF at 15 endpoints, met at SS and TT in the functional mode, -0.6 ps at SS and -2.9 ps at TT in shift mode at the register reset synchroniser, every lane's eth_tready pin met but lane 3's (-2.2 ps at FF), at sign-off; flat timing -48.2 ps at FF in shift mode inside the lanes; the route before, -38.4 ps at FF and -53.3 ps at SS at sign-off, at the lanes' eth_tready pins, the station inputs' windows within 8 ps; after the hold ECO stage +4.6 ps at FF and +21.6 ps at SS by the stage's own figures (new nets unextracted, not signed off); flat timing -69.6 ps at SS inside lanes 2 and 3; the earlier route -40.3 ps at FF at the station inputs' windows; first routed A0 -16.7 ps at sign-off | runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst; runs/top_route_11.rst (hold ECO stage, 3f32718 and 0467245); runs/top_route_12.rst, 709aaa1 |
+| core clock at SS, top | 0.833 ns | current RTL: A0 of the SDC-after-extraction ECOs, setup -0.17 ps at SS at sign-off at one endpoint (eth7_tready into lane 7), every other endpoint met; -102.9 ps extracted before the timing ECO's swaps, -0.4 ps after by its own figures; flat timing -33.6 ps at lane 7's input registers; the route before, +1.0 ps at sign-off; the earlier routes +4.2 and +5.5 ps at sign-off; first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_13.rst, 94d7fae; runs/top_route_12.rst, 709aaa1; runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 of the SDC-after-extraction ECOs, met in both modes at every corner at sign-off (918 delay cells, 673 threshold swaps); flat timing -17.7 ps at FF in the functional mode and -54.8 ps in shift mode inside the lanes; the route before, -6.0 ps at FF at 15 endpoints and -2.9 ps at TT in shift mode at sign-off; the earlier route -38.4 ps at FF and -53.3 ps at SS at the lanes' eth_tready pins; first routed A0 -16.7 ps at sign-off | runs/top_route_13.rst, 94d7fae; runs/top_route_12.rst, 709aaa1; runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_4.rst |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 8.4%, top 5.3%, both routed (current RTL) | make check-slvt, runs/top_route_12.rst |
-| plain channels between lanes | 12 um | 10.4 um (A0 routed, current RTL) | make check-channels, runs/top_route_12.rst |
+| SLVT share, each level | 32% | lane 8.4%, top 5.6%, both routed (current RTL) | make check-slvt, runs/top_route_13.rst |
+| plain channels between lanes | 12 um | 10.4 um (A0 routed, current RTL) | make check-channels, runs/top_route_13.rst |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
 | static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
-| DRC and LVS, top | no marker beyond a stock block's | current RTL: LVS pass on the rebuilt A0 (runs/top_route_12.rst), DRC not run; earlier: DRC pass on the second routed A0 (551 of 2,752 windows) | runs/top_route_9.rst; runs/top_route_6.rst |
-| static IR drop, top share | 2.0% | current RTL, A0 routed: VDD 1.38%, VSS 1.42% at sign-off (layout group); first routed A0: VDD 1.50%, VSS 1.27% | runs/top_route_9.rst; runs/top_route_4.rst |
-| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed: 8 x 26,948 + 68,374 = 283,958 | make check-cells, runs/top_route_12.rst |
+| DRC and LVS, top | no marker beyond a stock block's | current RTL: DRC pass (551 of 2,752 windows, 471,927 markers in the 16 rules that stock blocks break too) and LVS pass | runs/top_route_13.rst, 94d7fae |
+| static IR drop, top share | 2.0% | current RTL, A0 routed: VDD 1.38%, VSS 1.42% at sign-off (layout group); first routed A0: VDD 1.50%, VSS 1.27% | runs/top_route_13.rst; runs/top_route_9.rst; runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed: 8 x 26,948 + 68,745 = 284,329 | make check-cells, runs/top_route_13.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
 | coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
@@ -154,10 +163,11 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   flow/top/hold_eco.tcl) therefore sizes its delay cells on the route's own
   extraction and then routes the whole design again, globally and in
   detail (`TOP_HOLD_ECO_ROUTE = full`; 40 min at 13 threads on A0). The
-  setup ECO stage after it (`top-eco`,
-  flow/scripts/eco.tcl) repairs setup on the extraction by threshold swaps
-  alone, which keep every wire, and undoes them if hold gets worse than
-  before and below zero. The swaps are made by flow/scripts/eco_apply.py in
+  timing ECO stage after it (`top-eco`, flow/top/eco.tcl) mends setup,
+  hold and slew on the extraction by threshold swaps alone, which keep
+  every wire, in a shift round and a functional round; it cannot mend a
+  long net's slew, nor a path whose cells are all of the fastest flavour
+  already (runs/top_route_13.rst). The swaps are made by flow/scripts/eco_apply.py in
   a database of its own, which checks every net's wire after writing, since
   the resizer's own session destroyed the wires of the swapped cells' nets
   (runs/top_route_9.rst).
@@ -169,6 +179,14 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   +10 ps on the global route's, which chose the stage's cells, against
   -38.4 ps at sign-off (runs/top_route_11.rst). The hold ECO stage mends
   these pins.
+- Every stage before the hold ECO, and the final stage, reads the SDC
+  before any parasitics, so its port budgets count from a reference
+  register picked on clock latencies without wires: the final stage of
+  runs/top_route_13.rst read -11.2 ps of setup at `u_lane7/eth_tready`
+  where the timing ECO, which reads the SDC after the extraction, read
+  -0.4 ps and the sign-off -0.17 ps. The two ECO stages load both corners,
+  whose pick of the reference register differed from a single corner's by
+  0.3 ps at FF in a probe (runs/top_route_13.rst).
 - Every A0 route left 2 to 6 metal-spacing markers where wires pass the
   notch's routing obstruction at x = 108 um (5 on the route of
   runs/top_route_9.rst). The obstruction stands 0.2 um
@@ -184,8 +202,9 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   cell were copied to datatype 0. The sign-off reads pin shapes as metal
   and does not see these gaps. A chip-level deck that reads drawing
   datatypes alone would. The top's GDS stage now copies the top cell's pin
-  shapes to datatype 0 (flow/scripts/pins_to_drawing.py); the kit's deck
-  has not been run on clips of a GDS made so.
+  shapes to datatype 0 (flow/scripts/pins_to_drawing.py). The sign-off's
+  DRC passed on a GDS made so (runs/top_route_13.rst); the probe on clips
+  read at datatype 0 alone has not been run again.
 - B0's detailed route on the RTL of ff88df9 converged far more slowly than
   A0's (1,566 violations after 11 iterations against 233) and was stopped
   in its 12th; its band is shown for global routing only. On the current
