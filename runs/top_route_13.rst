@@ -249,10 +249,17 @@ record did not reach inside the lanes, and these figures moved little from
 Next
 ----
 
-- The one setup miss: the path has no cell left to speed up; the lane 7
-  clock pad's threshold, traded against the lane's output paths and its
-  input hold, or a stronger input buffer with its own route, are the
-  choices, neither tried.
+- The one setup miss: the path has no cell left to speed up. A probe on
+  this ``6_final.odb`` (OpenROAD, SS and FF, the sign-off's SPEF read
+  before the func SDC, not committed) swapped lane 7's clock pad
+  ``clk_pad_1866`` from BUFx6f_L to BUFx6f_R::
+
+      before  eth7_setup_ss -0.39  eth7_hold_ff 54.48  wns_ss -0.39  whs_ff 3.24  whs_ss 20.03
+      after   eth7_setup_ss  6.59  eth7_hold_ff 51.98  wns_ss  5.09  whs_ff 3.24  whs_ss 20.03
+
+  so one swap of the pad's threshold would close setup with hold
+  unchanged at its worst; the clock slew at that pin and the sign-off
+  were not read, and the flow does not make the swap yet.
 - Slew: a slew repair in the hold ECO stage with a wider margin, or one on
   the new route with a route of its own.
 - The notch markers: cells and wire ends kept a little further from the
