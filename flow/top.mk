@@ -273,23 +273,38 @@ TOP_HOLD_ECO_LANE_SS_PS := 25
 TOP_HOLD_ECO_LANE_FF_PS := 15
 TOP_HOLD_ECO_PS := 10
 TOP_HOLD_ECO_SETUP_KEEP_PS := 15
-TOP_HOLD_ECO_SLEW_MARGIN := 5
-# The stage's route: full, or incremental (only the nets of its cells, which
-# stopped the session on A0, runs/top_route_12.rst), and the violations after
-# the first iteration of an incremental route above which the design is
-# routed again in full
-TOP_HOLD_ECO_ROUTE := full
+# The stage repairs slew and capacitance on the earlier route's extraction,
+# and then routes the design again: with a margin of 5% the new route of
+# runs/top_route_13.rst left 9 pins over the 320 ps limit (354.3 ps at
+# worst, a BUFx5 over about 120 um), so the margin is 20%.
+TOP_HOLD_ECO_SLEW_MARGIN := 20
+# Obstructions along the notch's west edge on these vertical layers, this
+# wide in um, before the route (flow/top/hold_eco.tcl)
+TOP_NOTCH_KEEPOUT_UM := 0.12
+TOP_NOTCH_KEEPOUT_LAYERS := M3 M5
+# The stage's route: full, guided, or incremental (only the nets of its
+# cells, which stopped the session on A0, runs/top_route_12.rst), and the
+# violations after the first iteration of an incremental route above which
+# the design is routed again in full. "full" routes the design globally
+# again, and on A0 of runs/top_route_14.rst that new global route put the
+# hubs' broadcast nets on M2 and M3 detours: slew from 205 ps on the earlier
+# route to 344 ps. "guided" has the global router follow the stage's edits
+# (only the nets it touches get new guides), then takes every wire off and
+# routes the design in detail along the guides.
+TOP_HOLD_ECO_ROUTE := guided
 TOP_HOLD_ECO_ROUTE_LIMIT := 20000
 $(TOP_DIR)/5_4_hold.stamp: $(TOP_DIR)/5_3_droute.odb flow/top/hold_eco.tcl flow/scripts/eco.tcl flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl FORCE
 	$(call stamp,$(REV) $(TOP_ROUTE_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) end_iter=$(TOP_DROUTE_END_ITER) \
-	  $(TOP_HOLD_ECO_LANE_SS_PS) $(TOP_HOLD_ECO_LANE_FF_PS) $(TOP_HOLD_ECO_PS) $(TOP_HOLD_ECO_SETUP_KEEP_PS) $(TOP_HOLD_ECO_SLEW_MARGIN) $(TOP_HOLD_ECO_ROUTE) $(TOP_HOLD_ECO_ROUTE_LIMIT))
+	  $(TOP_HOLD_ECO_LANE_SS_PS) $(TOP_HOLD_ECO_LANE_FF_PS) $(TOP_HOLD_ECO_PS) $(TOP_HOLD_ECO_SETUP_KEEP_PS) $(TOP_HOLD_ECO_SLEW_MARGIN) $(TOP_HOLD_ECO_ROUTE) $(TOP_HOLD_ECO_ROUTE_LIMIT) \
+	  $(TOP_NOTCH_KEEPOUT_UM) $(TOP_NOTCH_KEEPOUT_LAYERS))
 
 $(TOP_DIR)/5_4_hold.odb: $(TOP_DIR)/5_4_hold.stamp
 	@$(call top_back_run,TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  TOP_ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' TOP_DROUTE_END_ITER='$(TOP_DROUTE_END_ITER)' \
 	  TOP_HOLD_ECO_LANE_SS_PS=$(TOP_HOLD_ECO_LANE_SS_PS) TOP_HOLD_ECO_LANE_FF_PS=$(TOP_HOLD_ECO_LANE_FF_PS) \
 	  TOP_HOLD_ECO_PS=$(TOP_HOLD_ECO_PS) TOP_HOLD_ECO_SETUP_KEEP_PS=$(TOP_HOLD_ECO_SETUP_KEEP_PS) TOP_HOLD_ECO_SLEW_MARGIN=$(TOP_HOLD_ECO_SLEW_MARGIN) \
-	  TOP_HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) TOP_HOLD_ECO_ROUTE_LIMIT=$(TOP_HOLD_ECO_ROUTE_LIMIT) STAGE=5_4_hold $(OPENROAD_RUN) flow/top/hold_eco.tcl,5_4_hold)
+	  TOP_HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) TOP_HOLD_ECO_ROUTE_LIMIT=$(TOP_HOLD_ECO_ROUTE_LIMIT) \
+	  TOP_NOTCH_KEEPOUT_UM=$(TOP_NOTCH_KEEPOUT_UM) TOP_NOTCH_KEEPOUT_LAYERS='$(TOP_NOTCH_KEEPOUT_LAYERS)' STAGE=5_4_hold $(OPENROAD_RUN) flow/top/hold_eco.tcl,5_4_hold)
 	@cat $(TOP_DIR)/reports/5_4_hold_violations.txt
 
 # Timing ECO on the hold ECO's route (flow/top/eco.tcl): threshold swaps
@@ -311,14 +326,29 @@ TOP_ECO_HOLD_SS_PS := 3
 TOP_ECO_HOLD_FF_PS := 3
 TOP_ECO_SHIFT_HOLD_SS_PS := 6
 TOP_ECO_SLEW_PS := 310
+# A lane clock driver swapped slower keeps the lane's clock pin within this
+# slew at SS, the slowest corner the stage loads (the specification's
+# clock-pin bound, 60 ps, is at TT; on A0 of runs/top_route_13.rst the lane
+# clock pins read 27 to 31 ps at TT)
+TOP_ECO_LANE_CLOCK_SLEW_PS := 60
+# Paths into lane pins: setup margin at SS and hold targets, in ps. The
+# lane's view gives each pin scalar checks, at sharp edges, and flat timing
+# of A0 read the lanes' input registers up to 43 ps worse in setup at SS and
+# 12 ps worse in hold at FF than the views at their pins
+# (runs/top_route_14.rst).
+TOP_ECO_LANE_SETUP_MARGIN_PS := 45
+TOP_ECO_LANE_HOLD_SS_PS := 10
+TOP_ECO_LANE_HOLD_FF_PS := 15
 # the ports whose paths the shift round mends: those that the functional mode
 # does not time for hold
 TOP_ECO_SHIFT_FROM := reg_rst_n scan_in* scan_en
 TOP_ECO_ENV = TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_HOLD_SETUP_KEEP_PS=$(TOP_ECO_HOLD_SETUP_KEEP_PS) \
-  TOP_ECO_HOLD_FF_PS=$(TOP_ECO_HOLD_FF_PS) TOP_ECO_SLEW_PS=$(TOP_ECO_SLEW_PS)
+  TOP_ECO_HOLD_FF_PS=$(TOP_ECO_HOLD_FF_PS) TOP_ECO_SLEW_PS=$(TOP_ECO_SLEW_PS) TOP_ECO_LANE_CLOCK_SLEW_PS=$(TOP_ECO_LANE_CLOCK_SLEW_PS) \
+  TOP_ECO_LANE_SETUP_MARGIN_PS=$(TOP_ECO_LANE_SETUP_MARGIN_PS) TOP_ECO_LANE_HOLD_SS_PS=$(TOP_ECO_LANE_HOLD_SS_PS) TOP_ECO_LANE_HOLD_FF_PS=$(TOP_ECO_LANE_HOLD_FF_PS)
 $(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_4_hold.odb flow/top/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_apply.py flow/top/tree.tcl flow/top/load.tcl flow/scripts/wire_rc.tcl flow/top/report.tcl \
     constraints/hte_func.sdc constraints/hte_shift.sdc FORCE
-	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_SETUP_KEEP_PS) $(TOP_ECO_HOLD_SS_PS) $(TOP_ECO_HOLD_FF_PS) $(TOP_ECO_SHIFT_HOLD_SS_PS) $(TOP_ECO_SLEW_PS) $(TOP_ECO_SHIFT_FROM))
+	$(call stamp,$(REV) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_SETUP_KEEP_PS) $(TOP_ECO_HOLD_SS_PS) $(TOP_ECO_HOLD_FF_PS) $(TOP_ECO_SHIFT_HOLD_SS_PS) $(TOP_ECO_SLEW_PS) $(TOP_ECO_LANE_CLOCK_SLEW_PS) \
+	  $(TOP_ECO_LANE_SETUP_MARGIN_PS) $(TOP_ECO_LANE_HOLD_SS_PS) $(TOP_ECO_LANE_HOLD_FF_PS) $(TOP_ECO_SHIFT_FROM))
 
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp
 	@$(call top_back_run,$(TOP_ECO_ENV) TOP_ECO_INPUT=5_4_hold.odb TOP_ECO_NAME=5_4_eco_shift TOP_SDC=constraints/hte_shift.sdc TOP_ECO_SETUP=0 TOP_ECO_FROM='$(TOP_ECO_SHIFT_FROM)' \

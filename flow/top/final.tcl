@@ -1,5 +1,12 @@
 set ::env(STAGE_INPUT) 5_route.odb
 set ::clock_tree_built 1
+# The SDC is read after the extraction, as the sign-off reads it and as the
+# ECO stages do (flow/top/eco.tcl): its port budgets count from the register
+# that it picks when it is read, and read before the parasitics the pick is
+# made on latencies without wires (on A0 of runs/top_route_13.rst this
+# stage read -11.2 ps of setup at SS where the sign-off read -0.17 ps).
+set sdc $::env(TOP_SDC)
+set ::env(TOP_SDC) /dev/null
 source flow/top/load.tcl
 source flow/top/tree.tcl
 clock_wire_rc
@@ -18,6 +25,7 @@ write_spef $top_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $top_dir/6_final.spef
 }
+read_sdc_strict $sdc
 
 stage_report $top_dir/6_final.odb 10
 set report [open $top_dir/reports/6_final.txt a]

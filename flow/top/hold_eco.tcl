@@ -94,10 +94,11 @@ foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 set incremental [expr {$::env(TOP_HOLD_ECO_ROUTE) eq "incremental"}]
-if {$incremental} {
+set guided [expr {$::env(TOP_HOLD_ECO_ROUTE) eq "guided"}]
+if {$incremental || $guided} {
   global_route -start_incremental
 } elseif {$::env(TOP_HOLD_ECO_ROUTE) ne "full"} {
-  fail "TOP_HOLD_ECO_ROUTE is $::env(TOP_HOLD_ECO_ROUTE), not full or incremental"
+  fail "TOP_HOLD_ECO_ROUTE is $::env(TOP_HOLD_ECO_ROUTE), not full, guided or incremental"
 }
 repair_design -slew_margin $::env(TOP_HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_HOLD_ECO_SLEW_MARGIN)
 
@@ -272,6 +273,72 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Keep-out along the notch's west edge. The die's outline gives the router
+# an obstruction flush with the notch, and on A0 of runs/top_route_12.rst
+# and runs/top_route_13.rst the full route left its only markers there: an
+# M2 line end 13 nm from that edge (net32177, at y = 214.53 um) and an M4
+# line end 61 nm from it (port[6].u_ingress/_0881_, at y = 244.76 um), where
+# the technology LEF asks 72 nm of M4 beside a wide shape. Both end at a via
+# to a vertical track right at the edge. Obstructions on the vertical layers
+# named in TOP_NOTCH_KEEPOUT_LAYERS, TOP_NOTCH_KEEPOUT_UM wide along the
+# edge, keep those vias away from it; the notch's pins there are on M4 and
+# M6, the edge's rows end in tap cells, and the stage fails if a pin or a
+# supply wire lies in a band.
+proc notch_keepout {} {
+  global block dbu report
+  set die [$block getDieArea]
+  set tech [[ord::get_db] getTech]
+  set width [expr {round($::env(TOP_NOTCH_KEEPOUT_UM) * $dbu)}]
+  set edge ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M3" || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+      continue
+    }
+    if {$edge eq "" || [$box xMin] < [lindex $edge 0]} {
+      set edge [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {$edge eq ""} {
+    fail "hold ECO: no obstruction over the notch on M3"
+  }
+  lassign $edge x y
+  set band [list [expr {$x - $width}] $y $x [$die yMax]]
+  foreach name $::env(TOP_NOTCH_KEEPOUT_LAYERS) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || $layer eq ""} {
+      fail "hold ECO: no layer $name"
+    }
+    lassign $band x1 y1 x2 y2
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            fail "hold ECO: pin [$bterm getName] lies in the notch keep-out on $name"
+          }
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            fail "hold ECO: a wire of [$net getName] lies in the notch keep-out on $name"
+          }
+        }
+      }
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    puts $report [format "notch keep-out on %s: (%.3f, %.3f) to (%.3f, %.3f) um" $name \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+  }
+  flush $report
+}
+notch_keepout
+
 # Route again. The wires of every net on an added or resized cell are taken
 # off, the global route is brought up to date for those nets, and the
 # detailed router routes them among the other nets' wires.
@@ -297,7 +364,7 @@ foreach net [dict values $touched] {
 }
 puts $report "nets routed again: [dict size $touched]"
 flush $report
-if {$incremental} {
+if {$incremental || $guided} {
   global_route -end_incremental -congestion_report_file $top_dir/reports/5_4_hold_congestion.rpt
 }
 set options {}
@@ -329,6 +396,8 @@ set route_mode incremental
 set first_iteration ""
 if {[dict size $touched] == 0} {
   set route_mode none
+} elseif {$guided} {
+  set route_mode guided
 } elseif {!$incremental} {
   set route_mode full
 } elseif {[catch {detailed_route -output_drc $top_dir/reports/5_4_hold_drc_first.rpt -verbose 1 -droute_end_iter 1} message]} {
@@ -345,7 +414,7 @@ if {[dict size $touched] == 0} {
     set route_mode full
   }
 }
-if {$route_mode eq "full"} {
+if {$route_mode eq "full" || $route_mode eq "guided"} {
   if {$incremental} {
     puts "WARNING: the incremental detailed route was given up; the design is routed again in full"
   }
@@ -361,7 +430,9 @@ if {$route_mode eq "full"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -congestion_report_file $top_dir/reports/5_4_hold_congestion.rpt -congestion_iterations 30 -verbose
+  if {$route_mode eq "full"} {
+    global_route -congestion_report_file $top_dir/reports/5_4_hold_congestion.rpt -congestion_iterations 30 -verbose
+  }
   detailed_route -output_drc $top_dir/reports/5_4_hold_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$options
 }
 puts $report "route: $route_mode"
