@@ -20,6 +20,9 @@ CHECKS_LANE_SPEF_SS ?= build/signoff/hte_lane/parasitics/SS.spef
 CHECKS_LANE_SPEF_FF ?= build/signoff/hte_lane/parasitics/FF.spef
 CHECKS_TOP_SPEF_SS ?= build/signoff/hte/parasitics/SS.spef
 CHECKS_TOP_SPEF_FF ?= build/signoff/hte/parasitics/FF.spef
+# the lane's views, as the sign-off reads them, for the register that the
+# port budgets count from in flat timing
+CHECKS_LANE_VIEWS ?= $(CHECKS_LANE_DIR)/abstract
 CHECKS_ROUTED := $(and $(wildcard $(CHECKS_LANE_DIR)/6_final.odb),$(wildcard $(CHECKS_TOP_DIR)/6_final.odb))
 
 CHECKS_ODB = $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -python
@@ -116,6 +119,7 @@ check-flat-timing:
 	  --mode func=constraints/hte_func.sdc --mode shift=constraints/hte_shift.sdc \
 	  --libs-ss '$(call asap7_libs,SS) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
 	  --libs-ff '$(call asap7_libs,FF) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
+	  --lane-lib-ss $(CHECKS_LANE_VIEWS)/hte_lane_SS.lib --lane-lib-ff $(CHECKS_LANE_VIEWS)/hte_lane_FF.lib \
 	  $(if $(CHECKS_ROUTED),--require-spef) \
 	  --spef lane:ss=$(CHECKS_LANE_SPEF_SS) --spef lane:ff=$(CHECKS_LANE_SPEF_FF) \
 	  --spef top:ss=$(CHECKS_TOP_SPEF_SS) --spef top:ff=$(CHECKS_TOP_SPEF_FF) \
@@ -186,4 +190,5 @@ fault-flat-timing:
 	  --lane-db $(CHECKS_LANE_DB) --lane-netlist $(CHECKS_LANE_NETLIST) --mode func=$(CHECKS_FAULTS)/hte_func_500.sdc \
 	  --libs-ss '$(call asap7_libs,SS) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
 	  --libs-ff '$(call asap7_libs,FF) $(ASAP7_LIB_DIR)/fakeram_256x64.lib' \
+	  --lane-lib-ss $(CHECKS_LANE_VIEWS)/hte_lane_SS.lib --lane-lib-ff $(CHECKS_LANE_VIEWS)/hte_lane_FF.lib \
 	  --threads $(CHECKS_THREADS) --work $(CHECKS_FAULTS)/flat_timing

@@ -6,6 +6,13 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
+# The mode's SDC comes as flat_timing.py wrote it: each at_mean_arrival
+# replaced by the register that the hierarchical timing picks
+# (flat_reference.tcl), so that the port budgets count from the same
+# register as in the sign-off, which times each lane by its view and so
+# takes the mean arrival over the top's registers alone. Flat, the mean
+# would count the lanes' registers too.
+#
 # Each lane copy takes the lane's own parasitics under its instance path. The
 # parasitics come before the SDC, whose port budgets count from the mean
 # clock arrival of the built tree (at_mean_arrival): read before them, the
@@ -28,6 +35,14 @@ if {[llength $extracted]} {
 read_sdc $::env(FLAT_SDC)
 if {[llength $extracted]} {
   set_propagated_clock [all_clocks]
+}
+# The lane's own constraints (constraints/hte_lane_func.sdc and
+# constraints/hte_lane_shift.sdc) take rst_n as asynchronous, into the
+# lane's reset synchroniser, with no hold check; its view has none either,
+# so the hierarchical timing has none at the lane pins. The same exception
+# at each lane copy's pin.
+foreach lane $::env(FLAT_LANES) {
+  set_false_path -hold -through [get_pins $lane/rst_n]
 }
 
 puts "worst setup paths"
