@@ -438,3 +438,13 @@ has its record beside this table.
      - pass (551 windows); 2 router markers (notch edge)
      - 266,590
      - top_route_13
+   * - A0 of top_route_12's detailed route, hold ECO with the notch keep-out and the guided route, timing ECO with lane clock drivers, lane-pin margins and register and clock-buffer swaps (flow of 0d82e7b), 918 delay cells, 520 threshold swaps
+     - ``hte``
+     - GDS, whole sign-off run with ``--record``, stopped before routing, IR, clock and record checks reported
+     - +5.3
+     - 0
+     - +4.3 (met at every corner, both modes)
+     - 0
+     - pass; no router marker (routing check not finished)
+     - 266,590
+     - top_route_14

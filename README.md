@@ -14,31 +14,40 @@ and placed eight times, and the top `hte` on an L-shaped outline.
 ![the block, placed: the L outline with the reorder engine's notch in the northeast, the eight lanes along the south edge](runs/top_place.png)
 
 The design is **not signed off**. A0 on the current RTL (1968a7c) was
-taken from its detailed route through the hold ECO stage, the timing ECO
-stage and the final stage to GDS again (runs/top_route_13.rst, flow of
-94d7fae). Both ECO stages now read the SDC after the route's extraction, as
-the sign-off does: the SDC's port budgets count from the register nearest
-the mean clock arrival, which it picks when it is read, and the pick made
-before any parasitics had put the ECOs' input-port hold 8.4 ps off the
-sign-off's. The hold ECO stage put 918 delay cells on the route and routed
-the design again to 2 markers at the notch's edge; the timing ECO stage
-made 673 threshold swaps in a shift round and a functional round. The
-sign-off, run by group on that GDS: hold met in both modes at every corner;
-setup met but for one endpoint (-0.17 ps at SS from `eth7_tready` into lane
-7); DRC passing (551 of the die's 2,752 windows, no marker beyond a stock
-block's); LVS, levels, clocks, parasitics, corners, the SDC,
-constraint and exception checks, placement, grid, macros, power,
-IR drop, gate-level simulation, equivalence, the RTL match, structure,
-size, crossings, design, bench, coverage, mutants and goals passing; the
-electrical check open with 9 pins over the 320 ps slew limit (worst 354.3
-ps, long nets that the hold ECO's route lengthened); the routing check open
-with the router's 2 markers; 8 of the 9 planted faults caught, the ninth
-waiting on flat timing, which reads -33.6 ps of setup at lane 7's input
-registers and -54.8 ps of hold inside the lanes. The rebuilt lane passed its
-whole run (SIGNOFF PASS). Every open item is listed in `signoff/pending`
-with its figure.
+taken again from its detailed route through the hold ECO stage, the timing
+ECO stage and the final stage to GDS (runs/top_route_14.rst, flow of
+0d82e7b). The hold ECO stage now keeps the router's vias off the notch's
+west edge and routes the design in detail along the earlier global route's
+guides for every net that it does not touch (no marker, where each earlier
+route left 2 to 6 at that edge; a new global route of every net had put the
+hubs' broadcast nets at 344 ps of slew). The timing ECO stage now swaps the
+lanes' clock drivers one threshold step slower where the lanes' inputs are
+short, holds paths into lane pins to the margins that flat timing calls for,
+and mends hold where no cell of a path can be slowed by the launch register
+and the clock buffers of the two registers. The whole sign-off run, with
+`--record`, on that GDS: setup and hold met in both modes at every corner
+(its slack check failed only on the pending row that no longer applied,
+since removed); DRC, LVS, placement, grid, macros, power, parasitics,
+corners, gate-level simulation, equivalence, the RTL match, structure,
+size, crossings, design, bench, coverage and mutants passing; the
+electrical check open with
+one pin over the 320 ps slew limit (332.7 ps at SS, behind a BUFx2 that the
+hold ECO stage's own slew repair put in). The run was stopped before its
+routing check (which takes the die one strip at a time), IR drop, clock,
+SDC, constraint, exception, levels, goals, faults and record checks had
+reported, so they are not judged on this route (on runs/top_route_13.rst
+all of them passed but routing, open with 2 router markers, and faults,
+with 8 of 9 faults caught), and runs/signoff.csv has no row for `hte`. Flat timing reads
+-16.7 ps of setup and -0.6 ps of hold, only behind `eth0_tready` and
+`eth1_tready`, where the lane's views read 11 to 43 ps better than flat
+timing. The rebuilt lane passed its whole run (SIGNOFF PASS). Every open
+item is listed in `signoff/pending` with its figure.
 
-The route before (runs/top_route_12.rst, flow of 709aaa1) had setup +1.0 ps
+The route before (runs/top_route_13.rst, flow of 94d7fae) had setup
+-0.17 ps at one endpoint and hold +2.3 ps at FF at sign-off, 9 slew pins at
+up to 354.3 ps and 2 router markers at the notch's edge.
+
+The route before that (runs/top_route_12.rst, flow of 709aaa1) had setup +1.0 ps
 at SS and hold -6.0 ps at FF at 15 endpoints at sign-off, and 6 slew pins at
 336 ps.
 
@@ -78,21 +87,21 @@ new build machine (runs/top_route_8.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 0.833 ns | setup WNS +9.2 ps, routed, SIGNOFF PASS | runs/lane_queue_1.rst run 6, a27b054 (RTL of 1968a7c) |
-| core clock at SS, top | 0.833 ns | current RTL: A0 of the SDC-after-extraction ECOs, setup -0.17 ps at SS at sign-off at one endpoint (eth7_tready into lane 7), every other endpoint met; -102.9 ps extracted before the timing ECO's swaps, -0.4 ps after by its own figures; flat timing -33.6 ps at lane 7's input registers; the route before, +1.0 ps at sign-off; the earlier routes +4.2 and +5.5 ps at sign-off; first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_13.rst, 94d7fae; runs/top_route_12.rst, 709aaa1; runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_9.rst, 2bc4c45; runs/top_route_4.rst |
-| hold at FF, top | 0 | current RTL: A0 of the SDC-after-extraction ECOs, met in both modes at every corner at sign-off (918 delay cells, 673 threshold swaps); flat timing -17.7 ps at FF in the functional mode and -54.8 ps in shift mode inside the lanes; the route before, -6.0 ps at FF at 15 endpoints and -2.9 ps at TT in shift mode at sign-off; the earlier route -38.4 ps at FF and -53.3 ps at SS at the lanes' eth_tready pins; first routed A0 -16.7 ps at sign-off | runs/top_route_13.rst, 94d7fae; runs/top_route_12.rst, 709aaa1; runs/top_route_10.rst, 8555f7b and 131f587; runs/top_route_4.rst |
+| core clock at SS, top | 0.833 ns | current RTL: A0 of the guided hold ECO route and the lane-pin margins, setup met in both modes at every corner at sign-off, +5.3 ps at SS (whole run, stopped before its routing, IR, clock and record checks reported); flat timing -16.7 ps at lanes 0 and 1's output queues from eth0_tready and eth1_tready; the route before, -0.17 ps at one endpoint; first routed A0 (90fc9a6) -173.6 ps at sign-off; not signed off | runs/top_route_14.rst, 0d82e7b; runs/top_route_13.rst, 94d7fae; runs/top_route_4.rst |
+| hold at FF, top | 0 | current RTL: A0 of the guided hold ECO route, met in both modes at every corner at sign-off, +4.3 ps at FF, +16.3 ps at TT, +23.4 ps at SS (918 delay cells, 520 threshold swaps); flat timing -0.6 ps at FF at u_lane1/u_output.show1 from eth1_tready; the route before, +2.3 ps at FF; first routed A0 -16.7 ps at sign-off | runs/top_route_14.rst, 0d82e7b; runs/top_route_13.rst, 94d7fae; runs/top_route_4.rst |
 | hold, lane | 0 | +5.5 ps at FF, +7.4 ps at TT | runs/lane_queue_1.rst run 6 |
 | scan shift, lane | 10 ns | setup WNS +5.40 ns | runs/lane_queue_1.rst run 6 |
 | throughput | 900 Mframe/s, 149.5 per lane | 1,200.5 Mframe/s, 8 lanes | bench run workload, 0985a32 |
 | latency, no contention | 18 cycles | 17 cycles | bench run latency, 0985a32 |
 | uniform stations (information) | none | 770.9 Mframe/s | bench run uniform, 0985a32 |
-| SLVT share, each level | 32% | lane 8.4%, top 5.6%, both routed (current RTL) | make check-slvt, runs/top_route_13.rst |
-| plain channels between lanes | 12 um | 10.4 um (A0 routed, current RTL) | make check-channels, runs/top_route_13.rst |
+| SLVT share, each level | 32% | lane 8.4%, top 5.4%, both routed (current RTL) | make check-slvt, runs/top_route_14.rst |
+| plain channels between lanes | 12 um | 10.4 um (A0 routed, current RTL) | make check-channels, runs/top_route_14.rst |
 | lane utilisation at placement start | 46% | 45.91% | make checks, lane of ff88df9 |
 | static IR drop, lane share | 1.0% | 0.210% | runs/lane_queue_1.rst run 6 |
 | DRC and LVS, lane | no marker beyond a stock block's | pass (DRC on 36 of 154 windows) | runs/lane_queue_1.rst run 6 |
-| DRC and LVS, top | no marker beyond a stock block's | current RTL: DRC pass (551 of 2,752 windows, 471,927 markers in the 16 rules that stock blocks break too) and LVS pass | runs/top_route_13.rst, 94d7fae |
-| static IR drop, top share | 2.0% | current RTL, A0 routed: VDD 1.38%, VSS 1.42% at sign-off (layout group); first routed A0: VDD 1.50%, VSS 1.27% | runs/top_route_13.rst; runs/top_route_9.rst; runs/top_route_4.rst |
-| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed: 8 x 26,948 + 68,745 = 284,329 | make check-cells, runs/top_route_13.rst |
+| DRC and LVS, top | no marker beyond a stock block's | current RTL: DRC pass and LVS pass in the whole run on the GDS of runs/top_route_14.rst; the route before, DRC pass on 551 of 2,752 windows (471,927 markers in the 16 rules that stock blocks break too) | runs/top_route_14.rst, 0d82e7b; runs/top_route_13.rst, 94d7fae |
+| static IR drop, top share | 2.0% | current RTL, A0 routed: VDD 1.38%, VSS 1.42% at sign-off (layout group, the route before; not judged on the route of runs/top_route_14.rst); first routed A0: VDD 1.50%, VSS 1.27% | runs/top_route_13.rst; runs/top_route_9.rst; runs/top_route_4.rst |
+| cells as placed, about 233,000 | information | 217,129: 8 x 20,351 (lane) + 54,321 (top), current RTL at density 0.50; routed: 8 x 26,948 + 68,753 = 284,337 | make check-cells, runs/top_route_14.rst |
 | mutants, top draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI bench, 0985a32 |
 | mutants, lane draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/lane_queue_1.rst |
 | coverage | 90% lines and branches | 98.7%, 97.6% (top); 99.5%, 98.3% (lane) | CI bench, 0985a32; runs/lane_queue_1.rst |
@@ -161,13 +170,20 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   iteration, then checkConnectivity errors on 10,981 nets that ended the
   session; runs/top_route_12.rst). The hold ECO stage (`top-hold`,
   flow/top/hold_eco.tcl) therefore sizes its delay cells on the route's own
-  extraction and then routes the whole design again, globally and in
-  detail (`TOP_HOLD_ECO_ROUTE = full`; 40 min at 13 threads on A0). The
+  extraction and then routes the whole design again in detail, along the
+  earlier global route's guides for every net that it does not touch
+  (`TOP_HOLD_ECO_ROUTE = guided`; 38 min at 10 threads on A0); a new global
+  route of every net (`full`) had put the hubs' broadcast nets on M2 and M3
+  detours, from 205 to 344 ps of slew (runs/top_route_14.rst). The
   timing ECO stage after it (`top-eco`, flow/top/eco.tcl) mends setup,
   hold and slew on the extraction by threshold swaps alone, which keep
-  every wire, in a shift round and a functional round; it cannot mend a
-  long net's slew, nor a path whose cells are all of the fastest flavour
-  already (runs/top_route_13.rst). The swaps are made by flow/scripts/eco_apply.py in
+  every wire, in a shift round and a functional round, and also swaps the
+  lanes' clock drivers and, for hold, launch registers and the clock
+  buffers of registers (runs/top_route_14.rst); it cannot mend a long
+  net's slew, nor a path whose cells are all of the fastest flavour
+  already (runs/top_route_13.rst), and the hold ECO stage's own slew
+  repair sizes its buffers on the earlier route's extraction (a BUFx2 over
+  192 um at 332.7 ps on runs/top_route_14.rst). The swaps are made by flow/scripts/eco_apply.py in
   a database of its own, which checks every net's wire after writing, since
   the resizer's own session destroyed the wires of the swapped cells' nets
   (runs/top_route_9.rst).
@@ -179,19 +195,33 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
   +10 ps on the global route's, which chose the stage's cells, against
   -38.4 ps at sign-off (runs/top_route_11.rst). The hold ECO stage mends
   these pins.
-- Every stage before the hold ECO, and the final stage, reads the SDC
-  before any parasitics, so its port budgets count from a reference
-  register picked on clock latencies without wires: the final stage of
-  runs/top_route_13.rst read -11.2 ps of setup at `u_lane7/eth_tready`
-  where the timing ECO, which reads the SDC after the extraction, read
-  -0.4 ps and the sign-off -0.17 ps. The two ECO stages load both corners,
-  whose pick of the reference register differed from a single corner's by
-  0.3 ps at FF in a probe (runs/top_route_13.rst).
-- Every A0 route left 2 to 6 metal-spacing markers where wires pass the
-  notch's routing obstruction at x = 108 um (5 on the route of
-  runs/top_route_9.rst). The obstruction stands 0.2 um
-  beyond the leg's edge, so the router's wires in that strip lie outside the
-  outline. No stage repairs them.
+- Every stage before the hold ECO reads the SDC before any parasitics, so
+  its port budgets count from a reference register picked on clock
+  latencies without wires: the final stage of runs/top_route_13.rst, which
+  read it so too, read -11.2 ps of setup at `u_lane7/eth_tready` where the
+  timing ECO, which reads the SDC after the extraction, read -0.4 ps and
+  the sign-off -0.17 ps. The two ECO stages and now the final stage read it
+  after the extraction. They load both corners, whose pick of the
+  reference register differed from a single corner's by 0.3 ps at FF in a
+  probe (runs/top_route_13.rst).
+- Every A0 route up to runs/top_route_13.rst left 2 to 6 metal-spacing
+  markers at the notch's west edge at x = 108 um, where the die's outline
+  gives the router an obstruction flush with the edge: line ends of wires
+  that reach a via on a vertical track right at the edge. The hold ECO
+  stage now puts obstructions 0.12 um wide on M3 and M5 along that edge
+  before its route, and the route of runs/top_route_14.rst had no marker;
+  the notch's south-facing edge has no such keep-out, and no marker was
+  seen there.
+- The lane's view gives each input pin one scalar setup and one scalar hold
+  figure, computed at the sharp edges of the lane's own session, where the
+  top's long wires bring slow edges: flat timing read the lanes' input
+  registers up to 43 ps worse in setup at SS and 11 ps worse in hold at FF
+  than the views at their pins (runs/top_route_14.rst). The timing ECO
+  stage holds paths into lane pins to margins of 45 ps of setup and 15 ps
+  of hold at FF, which closes flat timing at every lane pin but
+  `eth0_tready` and `eth1_tready`, whose windows at the top are narrower
+  than those differences. Views written with the top's slews as input
+  transitions, and a limit on the slew at the lane pins, are not made.
 - In the GDS, drawn metal crosses a lane's edge and reaches the top's own
   M4 pins only through the pin shapes, which the platform's layer map
   streams on the pin datatype (251). The lanes' M5 wires end at
