@@ -440,11 +440,11 @@ has its record beside this table.
      - top_route_13
    * - A0 of top_route_12's detailed route, hold ECO with the notch keep-out and the guided route, timing ECO with lane clock drivers, lane-pin margins and register and clock-buffer swaps (flow of 0d82e7b), 918 delay cells, 520 threshold swaps
      - ``hte``
-     - GDS, whole sign-off run with ``--record``, stopped before routing, IR, clock and record checks reported
+     - GDS, whole sign-off run with ``--record`` (open: electrical, 1 pin; faults, 8 of 9)
      - +5.3
      - 0
      - +4.3 (met at every corner, both modes)
      - 0
-     - pass; no router marker (routing check not finished)
+     - pass; routing check passing (no marker)
      - 266,590
      - top_route_14

@@ -1,4 +1,23 @@
 name,figure,value
+hte,bench_lanes,8
+hte,bench_latency_cycles,17
+hte,bench_mframes_per_s,1200.48
+hte,bench_uniform_mframes_per_s,770.93
+hte,cell_area_um2,11254
+hte,core_area_um2,266589
+hte,die_area_um2,266589
+hte,excepted_endpoints,29942
+hte,exceptions,23
+hte,hold_slack_ns,0.004307
+hte,lane_mframes_per_s,150.06
+hte,max_delays_ns,15.583
+hte,multicycles,3
+hte,period_ns,0.833
+hte,power_mw,245.523
+hte,setup_slack_ns,0.005349
+hte,synth_cells,45853
+hte,timed_endpoints,76357
+hte,wire_length_um,1.32132e+06
 hte_lane,bench_lanes,8
 hte_lane,bench_mframes_per_s,1200.48
 hte_lane,cell_area_um2,3987.09

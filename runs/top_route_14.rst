@@ -244,15 +244,33 @@ From the run's ``timing/MODE/CORNER/sta.tsv``: setup +5.3 ps at SS
 +4.3 ps at FF (``wlan7_tuser[5]`` into ``port[7].u_ingress/lookup_row[9]``),
 the same in shift mode. DRC and LVS pass on the new GDS.
 
-The routing check runs ``drt::check_drc`` on one strip of the die at a
-time, and its strips took 6 to 40 min each beside the other checks; after
-the fourth, with the IR drop check and the timing checks of the clocks,
-the SDC, the constraints and the exceptions still running, the run was
-stopped so that the results could be recorded, and a run of the routing
-check alone (``--only routing -j 9``) took its strips one at a time too
-and was stopped as well. So routing, IR drop, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record are not judged on this
-route, and runs/signoff.csv has no row for ``hte``.
+The rest of the run (the routing check takes the die in 7 strips of
+``drt::check_drc``, one at a time, 6 to 40 min each beside the other
+checks)::
+
+    PASS  clocks       16 of 16 items passed, 7066 s
+    PASS  constrained  19 of 19 items passed, 7067 s
+    PASS  exceptions   3 of 3 items passed, 7067 s
+    PASS  sdc          21 of 21 items passed, 7068 s
+    PASS  ir           2 of 2 items passed, 7751 s      (VDD 1.38%, VSS 1.42%)
+    FAIL  routing      6 of 7 items passed, 8144 s
+          fail pending/*: nothing fails under the pending row hte:routing: remove the row
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    OPEN  faults       8 of 9 items passed, 73 s
+          error flat_clock_too_fast: the command fails without the fault: make: *** [flow/checks.mk:117: check-flat-timing] Error 1
+    FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row hte:record: remove the row
+    figures: ... power_mw=245.52 period_ns=0.833 setup_slack_ns=0.005349 hold_slack_ns=0.004307 timed_endpoints=76357 ...
+    SIGNOFF FAIL hte (not signed off): 26 passed; failed: routing, slack, record; open: electrical, faults; not applicable: frozen, antenna, rebuilt
+
+The three failures are pending rows under which nothing failed any more:
+the routing check passed with no marker, and the run wrote its figures to
+runs/signoff.csv. The rows ``hte:slack``, ``hte:routing`` and
+``hte:record`` have been removed; ``hte:electrical`` and ``hte:faults``
+stay, with this run's figures. A run of the routing check alone beside it
+(``--only routing -j 9``, its own ``--out``) took its strips one at a time
+too and was stopped unfinished.
 
 Own checks
 ----------
@@ -295,5 +313,5 @@ Next
 - The one slew pin: the hold ECO stage's slew repair sizes its buffers on
   the earlier route's extraction (a BUFx2 for 192 um here); a margin on
   wire length, or a slew repair after the route with a route of its own.
-- A whole sign-off run needs over two hours at the top, most of it the
-  routing check's strips: start it as soon as the GDS is written.
+- A whole sign-off run took 2 h 16 min at the top (-j 14), the routing
+  check's strips last: start it as soon as the GDS is written.
