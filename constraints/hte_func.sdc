@@ -70,7 +70,10 @@ set_multicycle_path -hold 1 -from $answer_words -to $response_words
 
 # The request reaches clk through a two-flop synchroniser, and the command
 # words are held from a reg_clk period before it until the access completes.
-# The bound stays below one clk period, so the words settle before the
+# In a reg_clk reset they reload at every reg_clk edge, but they stay for the
+# one reg_clk period in which the request is high, and the clk side has copied
+# them within 3.25 ns (this bound and three clk periods) of the request's
+# launch. The bound stays below one clk period, so the words settle before the
 # synchronised request is seen.
 set_max_delay 750 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # the clocks have no phase relation, so a hold check means nothing here

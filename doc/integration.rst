@@ -150,7 +150,8 @@ the block the top's tree must allow for the lanes' own insertion delay, which
 the lane's Liberty view gives as 225 ps at SS and 139 ps at FF from its clock
 pin (run hte_lane-1).
 
-``reg_clk`` runs at up to 250 MHz and needs no phase relation to ``clk``.
+``reg_clk`` runs at up to 250 MHz and needs no phase relation to ``clk``. It
+may stop, and frames never depend on it.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs that are synchronised
 inside the block. They may be asserted together or alone, in any order. Their
@@ -226,7 +227,28 @@ The block samples the command words only in its pin flops, at the edge that
 also captures ``csr_req``, so the words need no setup beyond the port budget.
 The outputs change only at rising edges of ``reg_clk``. The time from step 1
 to step 2 includes two synchronisers and the lane's wait for a free SRAM
-cycle, so it is not fixed, and the requester waits for ``csr_ack``.
+cycle, so it is not fixed, and the requester waits for ``csr_ack``. With
+``clk`` at 1.2 GHz and ``reg_clk`` at 250 MHz or slower, ``csr_ack`` rises at
+most 11 ``reg_clk`` cycles after the edge that captures ``csr_req``:
+
+- The request leaves for the ``clk`` side at the next edge. After a completed
+  handshake the earlier access has cleared by then. After a ``reg_clk`` reset
+  that cut off an access the ``clk`` side had just taken, the request waits
+  for that access to clear, at most 2 cycles more.
+- The completion reaches the ``reg_clk`` synchroniser at most 21.5 ns after
+  the request leaves: the 0.75 ns crossing bound and one ``clk`` period to
+  the ``clk`` synchroniser, 23 ``clk`` cycles to the completion, and 0.75 ns
+  back. The 23 cycles are the synchroniser's second flop, SETTLE, DECODE, the
+  lane request (LANE), the register stage, the lane's input register and
+  request flag, at most 12 cycles to a counter's answer (2 waiting to enter the
+  update queue behind two frame updates, 5 in the queue, 5 in the counter
+  pipeline and the acknowledge flop), the register stage, COLLECT, REPLY and
+  the completion flop. A context access answers sooner, after at most one
+  cycle's wait for a frame's lookup.
+- 21.5 ns is within 6 ``reg_clk`` periods, so the synchroniser's first flop
+  takes the completion at the sixth edge after the request leaves at the
+  latest, its second flop at the seventh, and ``csr_ack`` rises at the eighth:
+  9 cycles after the capture, 11 after such a reset.
 
 Abstracts
 ---------

@@ -375,8 +375,8 @@ including the LLC/SNAP header). The rule applies to every frame, whatever its ty
 table above gives them, and a mesh control with AE = 11 counts as 6 bytes.
 A frame that is a runt, or is not translated
 for any other reason, passes unchanged: the output carries the same N bytes.
-Its status has ``translated`` = 0, ``tagged`` = ``ipv4`` = ``ta_mismatch`` =
-0 and ``l4_sum`` = 0.
+Its status has ``translated`` = 0, ``tagged`` = ``ipv4`` = ``ipv4_good`` =
+``ta_mismatch`` = 0 and ``l4_sum`` = 0.
 
 ``ta_mismatch`` compares A2 with context bits 47:0 of word 0, A2's byte 0
 against bits 7:0.
@@ -385,7 +385,8 @@ Checksums
 ~~~~~~~~~
 
 For a translated frame with EtherType 0x0800 the IPv4 header starts at input
-byte S. Let V and IHL be the high and low nibble of byte S.
+byte S. Let V and IHL be the high and low nibble of byte S. For any other
+frame, ``ipv4_good`` and ``l4_sum`` are 0.
 
 - ``ipv4_good`` is 1 when V = 4, IHL >= 5, S + 4 x IHL <= N, and the ones'
   complement sum of the header's 16-bit big-endian words is 0xFFFF.
@@ -441,8 +442,11 @@ Flow and order
 Each input port accepts one beat per cycle while it has room; ``wlanP_tready``
 is registered. Frames leave each lane in the order in which that lane took
 them. Frames of one input port are taken from it in arrival order, so frames
-of one port and one station leave in order. Frames from several ports to one
-lane are ordered by that lane's round-robin allocator; that order is free.
+of one port and one station leave in order while the station's table entry is
+unchanged. After a write that moves the station, its frames still in the old
+lane may leave after later frames in the new one. Frames from several ports to
+one lane are granted round-robin, so a port that requests the lane waits for
+at most one frame from each other port.
 
 A frame's lane is that of its station in the station-to-lane table as it
 stands when the frame's first beat enters its port's queue, one cycle after
@@ -457,7 +461,10 @@ it on its port.
 
 Latency, from the edge at which the first beat is accepted to the edge at
 which ``ethL_tvalid`` rises with the first output beat, is at most 18 cycles
-without contention, for every header type.
+without contention, for every header type. Without contention means that
+``ethL_tready`` is high, that the lane's previous frame started at least 8
+cycles before and its last beat has been accepted, and that no other frame is
+waiting for the lane.
 
 Register port
 -------------
@@ -468,7 +475,7 @@ all four until ``csr_ack`` rises. ``csr_err`` and ``csr_rdata`` are valid
 while ``csr_ack`` is high, and are 0 while it is low. The requester then lowers ``csr_req``; the engine
 lowers ``csr_ack`` after it, and a new request may be raised once
 ``csr_ack`` is low. An access that is refused (``csr_err`` = 1) changes
-nothing and reads 0.
+nothing and reads 0. A write that is taken returns ``csr_rdata`` = 0.
 
 Address map
 ~~~~~~~~~~~

@@ -327,9 +327,8 @@ at least 7 credits. It has 8, which covers the loop with one to spare, and the
 input buffer has 8 entries so that it can never overflow.
 
 An allocator never starts a frame on a lane less than 8 cycles after that
-lane's previous frame started. Frames of one input port leave in their
-arrival order, and the order of frames from different ports to one lane is
-free (see the Interface document, section Flow and order).
+lane's previous frame started. The order in which frames leave is given in
+the Interface document, section Flow and order.
 
 Throughput
 ~~~~~~~~~~
@@ -550,9 +549,12 @@ Register bridge
 
 The ``reg_clk`` side of the bridge is in the northwest leg. It captures
 ``csr_req``, ``csr_we``, ``csr_addr`` and ``csr_wdata`` in ``reg_clk`` flops
-at the pins at the same edge, and holds the words until the access ends. The
-registered request is synchronised into ``clk`` with ``hte_sync``, and the
-completion is synchronised back into ``reg_clk`` the same way. Address, data
+at the pins at the same edge. The words are held until the access ends. In a
+``reg_clk`` reset they reload at every ``reg_clk`` edge, but they stay for the
+one ``reg_clk`` period in which the request is high, and the ``clk`` side has
+copied them within 3.25 ns of the request's launch. The registered request
+is synchronised into ``clk`` with ``hte_sync``, and the completion is
+synchronised back into ``reg_clk`` the same way. Address, data
 and response cross as held words that are stable before the synchronised
 signal that qualifies them arrives, so their paths are bounded by a maximum
 delay below one ``clk`` period.

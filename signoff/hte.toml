@@ -64,7 +64,7 @@ reason = "the register port's handshake flags, each into a two-flop synchroniser
 scheme = "qualified"
 from = ["u_bridge_front.request_write", "u_bridge_front.request_address", "u_bridge_front.request_data"]
 to = ["u_bridge_core.lane_write", "u_bridge_core.lane_address", "u_bridge_core.lane_data", "u_bridge_core.command_address", "u_bridge_core.to_top"]
-reason = "the command words are held by the reg_clk side from before the request until the access completes, and the bridge loads them through its command gate, whose enable follows the synchronised request"
+reason = "the command words are held by the reg_clk side from before the request until the access completes; in a reg_clk reset they reload at every reg_clk edge, but they stay for the one reg_clk period in which the request is high, and the clk side has copied them within 3.25 ns of the request's launch; the bridge loads them through its command gate, whose enable follows the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
