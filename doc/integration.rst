@@ -144,11 +144,10 @@ Clocks and resets at the boundary
 port registers, because the budgets of the ``wlan`` and ``eth`` ports are
 synchronous to it. The port budgets count from the mean clock arrival at the
 block's port registers. The block's Liberty view gives the insertion delay from
-the ``clk`` pin to those registers, and the SoC's tree is balanced to it. The
-top's clock tree has not been built yet, so that figure is not known. Inside
-the block the top's tree must allow for the lanes' own insertion delay, which
-the lane's Liberty view gives as 225 ps at SS and 139 ps at FF from its clock
-pin (run hte_lane-1).
+the ``clk`` pin to those registers, and the SoC's tree is balanced to it.
+Inside the block the top's tree must allow for the lanes' own insertion delay,
+which the lane's Liberty view gives as 225 ps at SS and 139 ps at FF from its
+clock pin (run hte_lane-1).
 
 ``reg_clk`` runs at up to 250 MHz and needs no phase relation to ``clk``. It
 may stop, and frames never depend on it.

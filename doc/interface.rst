@@ -461,10 +461,11 @@ it on its port.
 
 Latency, from the edge at which the first beat is accepted to the edge at
 which ``ethL_tvalid`` rises with the first output beat, is at most 18 cycles
-without contention, for every header type. Without contention means that
-``ethL_tready`` is high, that the lane's previous frame started at least 8
-cycles before and its last beat has been accepted, and that no other frame is
-waiting for the lane.
+without contention, for every header type. Without contention means that,
+since the engine last held no frame, every ``ethL_tready`` has stayed high,
+and every frame has had its first five beats (all of a shorter frame) accepted
+in consecutive cycles and has started at least 8 cycles after its lane's
+previous frame started and after that frame's last beat was accepted.
 
 Register port
 -------------
